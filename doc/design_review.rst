@@ -1,0 +1,111 @@
+===========================
+Broomedge-BPM design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Rows R1
+to R11 are their findings. Rows S1 to S5 are cases from a second review of the
+plan, which changed the design. Every fix is part of the Broomedge-BPM block
+specification, and each row names the test or run that must show its case.
+The result of each run is recorded with the run.
+
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| ID  | Failing case                                 | Severity | Fix                                  | Test or run        |
++=====+==============================================+==========+======================================+====================+
+| R1  | The divided-clock ports had no clock or      | high     | ``rst_n`` is synchronous and timed   | divider edge       |
+|     | phase at the boundary, and a synchronized    |          | at the pin, the dividers are         | simulation,        |
+|     | asynchronous reset left the divider phase    |          | realigned at its release, and        | resets, placed     |
+|     | open. An IFFT that samples one core edge     |          | ``up_phase``, ``cp_phase`` and       | timing report      |
+|     | after the block's quarter edge leaves        |          | ``eg_phase`` give the phases on      | (runs/)            |
+|     | eg_data a margin of 0.904 - 1.81 ns, which   |          | clk_core.                            |                    |
+|     | is negative.                                 |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R2  | The core clock gate with a tied enable       | high     | The core gate's enable comes from a  | placed timing      |
+|     | passes no edge in the timer, so the combiner |          | register that resets to 1. The       | report (runs/)     |
+|     | and the core word register get no repair     |          | flow's constraints leave             |                    |
+|     | before sign-off.                             |          | ``scan_mode`` and ``scan_en`` free.  |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R3  | A merge into word 3m+1 passed the lateness   | high     | Lateness is decided at the port      | ``make model``,    |
+|     | test at entry, the sweep then read and       |          | grant, a sweep read waits for a      | merge              |
+|     | cleared the word, and the merge landed after |          | merge in flight on its word, and the |                    |
+|     | the clear. Symbol S lost four subcarriers    |          | clear invalidates the forward entry. |                    |
+|     | and S+1 gained them. The forward entry also  |          |                                      |                    |
+|     | outlived the clear.                          |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R4  | Before strobe 0, a beat of symbol 1 found    | high     | The pointer carries the swept        | ``make model``,    |
+|     | word 0 cleared and overwrote symbol 0,       |          | symbol's number, and the grid        | holdoff            |
+|     | because the hold-off could not tell the next |          | ordering table decides by distance.  |                    |
+|     | symbol from a later one.                     |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R5  | An extension for symbol n+1 rewrote beam 5   | high     | A weight write is held while its     | beams              |
+|     | at quarter cycle 2,000 of sweep n, and PRBs  |          | beam is in the swept symbol's in-use |                    |
+|     | 84 to 272 of n used the new weights.         |          | mask.                                |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R6  | The U-plane lookup had no layer. Section ID  | high     | ``up_layer`` is sent on the first    | sections           |
+|     | 5, used on all four layers, matched four     |          | beat, and the table is keyed on      |                    |
+|     | entries and put all four runs into one grid. |          | symbol, layer and section.           |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R7  | The rule for LANES compared unlike counts.   | medium   | Placed instances are counted like    | cell count at      |
+|     | At 3 lanes the sweep takes 8,736 quarter     |          | for like, and a LANES other than 4   | first synthesis    |
+|     | cycles, and 5 or 6 lanes with one layer each |          | needs a packed schedule.             | and placement      |
+|     | leave lanes idle.                            |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R8  | 60 ps of mux and gate, a 300 ps LVT tree and | high     | clk_core enters at the north edge    | insertion script,  |
+|     | a 142 um trunk from the west edge exceed 350 |          | above the root on an M7 trunk, clock | SLVT share script  |
+|     | ps of insertion. SLVT flip-flops (20         |          | buffers are SLVT, flip-flops LVT,    |                    |
+|     | percent) and 16 percent SLVT logic give 36   |          | and a Vt recovery pass follows       |                    |
+|     | percent.                                     |          | routing.                             |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R9  | About 50 ps of hold on 2,528 macro inputs,   | high     | The macro clock pins are hung about  | placed timing      |
+|     | at five buffers each, adds about 12,600      |          | 40 ps early on the register tree,    | report (runs/),    |
+|     | cells that the estimate lacked.              |          | and the estimate is restated at      | cell count at      |
+|     |                                              |          | 50,000 to 60,000.                    | first synthesis    |
+|     |                                              |          |                                      | and placement      |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R10 | Crossing registers behind a second level of  | medium   | Crossing registers use load enables  | skew script        |
+|     | clock gates spread over the die had no skew  |          | or one gate per bank beside them,    |                    |
+|     | plan. Gated branches are balanced only       |          | and all are balanced to one latency. |                    |
+|     | coarsely (84 ps with 72 gates, 133 to 330 ps |          |                                      |                    |
+|     | with stock settings).                        |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| R11 | With the divider gates forced on during      | medium   | The dividers keep dividing during    | resets, reset_min  |
+|     | reset, up_ready and eg_valid changed on odd  |          | reset, and each divided domain       |                    |
+|     | core edges, outside their budgets.           |          | resets from its own register.        |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| S1  | Symbol 5 waits with beam 7 after sweep 4     | high     | A weight write is also held while    | beams              |
+|     | ends. A weight write for symbol 6 then       |          | its beam is in the mask of a waiting |                    |
+|     | rewrites beam 7, since the mask covered only |          | slot of another symbol.              |                    |
+|     | the swept symbol, and symbol 5 is sent with  |          |                                      |                    |
+|     | symbol 6's weights.                          |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| S2  | The strobe carried no symbol number. A slice | high     | The IFFT sends ``eg_symbol`` with    | resets, workload   |
+|     | reset between strobes 9 and 10 restarts its  |          | every strobe, the block loads it at  |                    |
+|     | count at 0, holds the beats of symbol 10 and |          | each one, all sources share one      |                    |
+|     | sends them nine symbols late, so the IFFT    |          | count modulo 16, and beats are held  |                    |
+|     | adds partial sums of different symbols.      |          | after a reset until the first        |                    |
+|     |                                              |          | strobe.                              |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| S3  | A beat of symbol 4 that reaches the scatter  | high     | Distances 8 to 15 are earlier        | holdoff            |
+|     | after strobe 5 counts as 15 ahead, is held,  |          | symbols, and their beats are dropped |                    |
+|     | blocks the U-plane for 14 symbols and then   |          | and counted.                         |                    |
+|     | lands in a new symbol 4.                     |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| S4  | The records of symbol 5 wait behind a weight | high     | A beat without its entry is held     | sections           |
+|     | write that is held until sweep 4 ends, while |          | while its symbol is 1 to 7 ahead,    |                    |
+|     | the beats of symbol 5 arrive with no section |          | and dropped and counted once its     |                    |
+|     | entry. Dropping them and holding them were   |          | symbol is strobed or earlier.        |                    |
+|     | both possible readings.                      |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| S5  | eg_ready low for 3,400 quarter cycles        | medium   | The strobe is remembered, the sweep  | overrun,           |
+|     | stretches sweep 4 past strobe 5. Restarting  |          | finishes and clears, the next starts | backpressure       |
+|     | leaves words uncleared, and ignoring the     |          | at once and error bit 0 is set. A    |                    |
+|     | strobe makes later symbols slip.             |          | second strobe while one is           |                    |
+|     |                                              |          | remembered is dropped with bit 0.    |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+
+The reviewers also checked and found sound the PRB-to-word mapping with its
+shared word 3m+1, the 6,552 quarter cycles for 3,276 words, the strobe latency
+of 33 core cycles, the grid clear before the first sweep, the 8-word egress
+FIFO against a credit loop of about four words, the outline of about
+285 x 238 um at 53 percent, the 20 um pin channels against the 523 M4 pins of
+each macro, and the 291 north pins in the 30 um pass-through strip.

@@ -1,0 +1,600 @@
+=================================
+Broomedge-BPM block specification
+=================================
+
+1 Design
+========
+
+Broomedge-BPM is one slice of the downlink Split-7.2 beam and PRB mapper of a
+massive-MIMO O-RAN radio unit. The baseband chip carries 32 slices. A slice
+takes one layer group of four layers and produces one antenna group of eight
+antenna streams. Four layer groups by eight antenna groups cover 16 layers on
+64 antennas. The IFFT front end adds the partial sums of the four slices
+that feed one antenna group.
+
+U-plane PRBs enter on the west edge and are placed into four layer grids. Each
+grid holds one OFDM symbol of 4,096 subcarriers at 16-bit I and Q. At each IFFT
+symbol strobe the sweep reads the grids in subcarrier order and clears them.
+The combiner multiplies every layer sample by the beam weight of its PRB for
+each antenna and sums over the layers, and the egress sends one 256-bit word
+per active subcarrier to the east edge. C-plane section records, beam weights
+and register writes arrive on a second stream on the west edge. An unrelated
+288-bit uplink bus passes from the north edge to the south edge through three
+register stages.
+
+The block is built flat in ASAP7 as the level ``bpm`` with top module ``bpm``
+at 1105.92 MHz. It holds about 52,000 standard-cell instances and ten SRAM
+macros. The number of complex multiply lanes, ``LANES``, is 4. Ports, packet
+formats, registers, the combiner arithmetic and every outcome seen at the
+ports are given in the Broomedge-BPM interface specification.
+
+2 Units
+=======
+
+The units are listed below. Sizes are standard-cell instances after
+synthesis, before scan and repair.
+
+=================  ==============================  ================  ======  ===================================================
+Unit               Module                          Clock              Cells  Function
+=================  ==============================  ================  ======  ===================================================
+Ingress            ``bpm_ingress``                 clk_half           1,500  U-plane skid buffer and framing check
+Section parser     ``bpm_parser``                  clk_quarter        2,500  C-plane records, beam weights, register writes
+Section table      ``bpm_section_table``           clk_quarter        5,000  32 sections for each of two symbol slots
+Scatter            ``bpm_scatter``                 clk_half           4,500  PRB to word mapping, merges, port arbiter
+Grid banks         ``bpm_grid_bank`` x4            clk_half           3,000  one layer each, two 256x256 macros, clear
+Sweep              ``bpm_sweep``                   clk_core             800  word and subcarrier order, PRB steps, credits
+Grid read path     ``bpm_grid_capture``            half and core      3,500  1,024-bit half capture and core word registers
+Weight store       ``bpm_weight_store``            clk_quarter        1,500  two 64x256 macros, beam lookup, vector loader
+Weight cache       ``bpm_weight_cache``            clk_core           3,000  current and next PRB vectors of four layers
+Combiner           ``bpm_combiner``                clk_core          12,000  LANES complex multiply-accumulate lanes
+Egress             ``bpm_egress``                  core and quarter   3,500  antenna word assembly, 8-word FIFO, output register
+Pass-through       ``bpm_passthrough``             ul_clk             1,000  three gated register stages, 289 bits
+Status             ``bpm_status``                  clk_quarter          200  drop count and error flags
+Clocks and resets  ``bpm_clocks``, ``bpm_resets``  all                  100  test clock muxes, divider gates, reset registers
+Registers          ``bpm_regs``                    clk_quarter          400  configuration registers, shadowed at the strobe
+=================  ==============================  ================  ======  ===================================================
+
+The sum is about 42,500. Clock buffers, setup repair, scan hold buffers (about
+3,000) and hold buffers at the macro inputs add 20 to 40 percent, so the placed
+count is expected between 50,000 and 60,000. The first synthesis and the first
+placement are counted like for like with the 52,000-instance estimate (placed
+instances without fill, tap or decap cells), and ``LANES`` is then set to the
+value from 3 to 6 that comes nearest. A value other than 4 needs a packed
+schedule that keeps every lane busy, and the sweep time then scales by
+4/``LANES``.
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``bpm_sram_grid``, ``bpm_sram_weight``, ``bpm_clock_gate``, ``bpm_clock_mux``
+and ``bpm_sync``, which instantiate the ASAP7 cells and macros directly (LVT
+cells for the gates, muxes and synchronizer flip-flops).
+
+3 Pipeline
+==========
+
+The sweep reads the same word address in all four layer grids at once. A grid
+word holds eight subcarriers of one layer at 32 bits, and one read moves
+4 x 256 = 1,024 bits from the clk_half capture register to the clk_core word
+register. Each lane forms one complex product of one layer each core cycle,
+and the lane sum gives one antenna sample per core cycle. A subcarrier
+therefore takes eight core cycles and a word 64 core cycles, which is 32
+clk_half cycles. The capture register holds its word for that long.
+
+The sweep issues antennas 0 to 7 of subcarrier k and then those of k+1, with
+no gap at word or PRB boundaries. It requests the next word as soon as the
+current one is loaded into the core word register. The combiner pipeline is
+multiply (two cycles), add, lane sum and round, five core cycles in all.
+Eight antenna samples are assembled into one egress word, which is written
+into an 8-word FIFO on clk_quarter. The sweep issues a subcarrier only when
+the FIFO has a free credit. The credit loop is about four words long, and the
+eight words of the FIFO keep the egress busy while eg_ready stays high.
+
+The weight cache holds the current and the next PRB's beam vectors for all
+four layers. The sweep swaps them between the last antenna of subcarrier
+12p+11 and the first of 12p+12, and the loader then fetches the four vectors
+of the following PRB. A PRB lasts 12 subcarriers, which is 24 clk_quarter
+cycles. The output shift is taken at the strobe and held for the whole sweep.
+
+The loads of one symbol on each shared resource are listed below, against the
+mean symbol of 9,874 clk_quarter cycles (section 12).
+
+=========================  ===========  ==============================  ========
+Resource                   Per symbol   Rate                            Share
+=========================  ===========  ==============================  ========
+Egress port                3,276 words  one word per 2 clk_quarter      66 %
+U-plane port               3,276 beats  4 layers x 273 PRBs x 3 beats   17 %
+Bank port, sweep           820 cycles   read and clear of 410 words     4 %
+Bank port, scatter         819 cycles   at most, one-PRB sections       4 %
+Weight store port          1,092 reads  4 vectors per 24 clk_quarter    11 %
+=========================  ===========  ==============================  ========
+
+The U-plane and bank port shares count clk_half cycles, 19,748 a symbol, and
+the bank figures are for the port of one layer. The worst scatter load comes from sections of one PRB each, where
+every PRB writes one full word and merges one lone half by read and write.
+
+4 Memories and grid words
+=========================
+
+The ten macros are the ASAP7 fakeram views, which have a single read-write port
+and no write mask. They are listed below.
+
+========================  ================  =============  ===========  ==============================
+Instance                  Macro             Size (um)      Clock        Content
+========================  ================  =============  ===========  ==============================
+grid L0 to L3, bank a     fakeram7_256x256  33.25 x 84.0   clk_half     words 0 to 255 of one layer
+grid L0 to L3, bank b     fakeram7_256x256  33.25 x 84.0   clk_half     words 256 to 511 of one layer
+weight store 0            fakeram7_64x256   33.25 x 46.8   clk_quarter  beams 0 to 63, bits 191:0
+weight store 1            fakeram7_64x256   33.25 x 46.8   clk_quarter  beams 64 to 127, bits 191:0
+========================  ================  =============  ===========  ==============================
+
+A grid word holds subcarriers 8w to 8w+7 of one layer, and subcarrier
+8w+i lies in bits 32i+31 to 32i, with I in the low and Q in the high 16 bits.
+The 4,096 subcarriers of a symbol fill the 512 words of a layer exactly. Only
+subcarriers 0 to 3,275 are active (273 PRBs of 12), so words 0 to 409 are used,
+and the high half of word 409 and words 410 to 511 stay zero. PRB p covers
+subcarriers 12p to 12p+11. A U-plane beat carries four subcarriers, which is
+one half of a word (half 0 in bits 127:0, half 1 in bits 255:128).
+
+The words of PRB pair m (PRBs 2m and 2m+1) are listed below with the beats that
+fill their halves.
+
+=======  ==================  ================  =================
+Word     Subcarriers         Half 0            Half 1
+=======  ==================  ================  =================
+3m       24m to 24m+7        PRB 2m, beat 0    PRB 2m, beat 1
+3m+1     24m+8 to 24m+15     PRB 2m, beat 2    PRB 2m+1, beat 0
+3m+2     24m+16 to 24m+23    PRB 2m+1, beat 1  PRB 2m+1, beat 2
+=======  ==================  ================  =================
+
+Two beats of one section that fill halves 0 and 1 of a word in that order are
+written together with one write. A lone half is merged by read-modify-write.
+Lone halves occur where a section starts at an odd PRB or ends at an even PRB,
+always in a word 3m+1, and a section that ends at PRB 272 also leaves word 409
+with a lone half 0.
+
+The macros start with random contents. After the core reset the grid banks
+clear all 512 words of every layer, banks a and b in parallel, which takes 256
+clk_half cycles. No port access is granted before the clear is done. The
+weight store is neither cleared nor reset, and a beam must be written before a
+section uses it.
+
+The macro inputs need about 50 ps of hold at every corner. Each macro's clock
+pin is taken off the tree and hung on its register tree after clock tree
+synthesis, about 40 ps ahead of its driving registers. Hold is then met by
+useful skew within the 80 ps domain skew, rather than by delay chains on the
+2,528 macro inputs (266 on each grid macro, 200 used on each weight macro).
+Every figure on a path through a macro is an estimate, because the macro
+views are typical only.
+
+5 Section table and weight store
+================================
+
+The section table has two slots of 32 entries. An entry holds the layer, the
+section ID, the start PRB, the PRB count and the beam of one C-plane record.
+A slot holds the records of one symbol and a 128-bit in-use mask of their
+beams. A record for symbol s goes into the slot that holds s, or else into a
+free slot, which then holds s. While both slots hold other symbols the parser
+stalls the C-plane stream (cp_ready low). A slot is freed when its symbol's
+sweep ends, which is when the last subcarrier has been issued.
+
+A record is dropped, with error bit 1, in four cases: its slot already holds
+32 entries, its PRB count is 0, its range passes PRB 272, or its symbol is
+earlier than the expected symbol. The expected symbol is the last strobed
+symbol plus one (modulo 16), and a symbol s is earlier when
+(s - expected) mod 16 is 8 or more. The symbol being swept therefore counts as
+earlier, and a late record can never wait in a slot for the count to wrap.
+After a reset there is no expected symbol until the first strobe, and no
+record is dropped for its symbol.
+
+The scatter looks up the entry of (symbol, layer, section) for each U-plane
+section, reading the clk_quarter table from clk_half. Entries are stable while
+valid. Where two entries carry the same key, the one with the lower index (the
+earlier record) is used.
+
+Beams 0 to 63 are held in weight store 0 and beams 64 to 127 in weight store 1,
+each at address b mod 64, with the vector in bits 191:0 and bits 255:192
+written as zero. Writes from the parser and reads of the loader share the
+single port and are arbitrated. A beam-weight write for symbol s and beam b is
+held, with cp_ready low, while b is in the mask of the slot being swept or of
+a waiting slot whose symbol is not s. An earlier symbol that still needs the
+beam therefore keeps it until its own sweep ends. Records of s itself never
+block the write.
+
+The loader keeps the cache's next bank filled with the four vectors of the
+(symbol, PRB) that the cache asks for. For each layer it takes the entry of
+the slot holding that symbol whose layer matches and whose range covers the
+PRB, the lowest index first. Without a slot or an entry the vector is zero.
+While no sweep is active the cache asks for PRB 0 of the expected symbol, and
+the loader fetches it again every 32 clk_quarter cycles and after every record
+or weight write. C-plane for a symbol must therefore end at least 64
+clk_quarter cycles before its strobe. After a reset there is no expected
+symbol. The first strobe then fetches PRB 0 after it, and the latency bound of
+section 12 holds from the second strobe after reset on.
+
+6 Grid ordering
+===============
+
+The grid holds one symbol. The sweep reads each word and then clears it, and
+the scatter may write a word of the next symbol only after the sweep has
+cleared it. The port arbiter in the scatter keeps the state of the sweep in
+the clk_half domain. It holds ``swept_symbol`` (4 bits), ``swept_valid`` (low
+after reset until the first sweep read) and the pointer P from 0 to 410. Words
+below P have been read and cleared by the sweep of ``swept_symbol``. P and
+``swept_symbol`` change only when the arbiter grants a sweep read. The first
+read of a sweep sets ``swept_symbol`` and P = 1, and each read of word w sets
+P = w+1.
+
+Symbols are numbered by a 4-bit running count, modulo 16, shared by the
+U-plane source, the C-plane source and the IFFT, which sends the number with
+each strobe. An access of symbol u to word w is one beat, or two beats that
+form a full word. Its distance is d = (u - ``swept_symbol``) mod 16, and the
+arbiter decides its fate by the rules below when it grants the port.
+
+=================  ==========  ================================================
+Distance           Word        Action
+=================  ==========  ================================================
+no sweep yet       any         held
+d = 0              w >= P      written
+d = 0              w < P       late, dropped and counted (also P = 410, a
+                               finished sweep)
+d = 1              w < P       written
+d = 1              w >= P      held (up_ready low)
+d = 2 to 7         any         held until a later sweep makes d smaller
+d = 8 to 15        any         late, dropped and counted (a symbol before the
+                               swept one)
+=================  ==========  ================================================
+
+A beat whose (symbol, layer, section) has no entry in the section table is held
+while d is 1 to 7, until its entry arrives. It is dropped and counted once d
+is 0 or 8 to 15. Distances 8 to 15 stand for symbols before the swept one, so
+a stray beat of an old symbol is dropped at once instead of blocking the port
+until the count wraps.
+
+The read and the clear of word w take two consecutive clk_half cycles on all
+four layer ports. A sweep read waits while a read-modify-write on word w is in
+flight in any layer, so a merge always lands wholly before the read or, once P
+has passed w, is late. The read-modify-write takes three clk_half cycles
+(read, capture and merge, write). A following merge into the same word must
+see the earlier write, so the scatter forwards its last written word of each
+layer to it. A forward entry is invalidated when the sweep clears its word.
+
+The ordering between sweep and scatter, and the forwarding, are checked by two
+Murphi models (``make model``). One models the messages, and one models the
+read-modify-write pipeline cycle by cycle with the stalls and the bypass given
+here. What they find, what their writer had to decide and what they leave out
+is entered in section 13.
+
+7 Clocks and modes
+==================
+
+The clocks are listed below. Setup uncertainty is 3 percent of each period
+and hold uncertainty is 10 ps. A path between clocks takes the uncertainty of
+its capture clock.
+
+===========  ===========================  ===========  ==========  =====
+Clock        Source                       Period (ns)  Setup (ps)  Mode
+===========  ===========================  ===========  ==========  =====
+clk_core     pin, radio-unit PLL          0.90422      27          func
+clk_half     gated clk_core, 1 edge in 2  1.80845      54          func
+clk_quarter  gated clk_core, 1 edge in 4  3.6169       108         func
+ul_clk       pin, uplink clock tree       1.80845      54          func
+scan_clk     pin, test controller         5.0          150         shift
+===========  ===========================  ===========  ==========  =====
+
+The clock root lies at the centre of the die. clk_core enters at the north
+edge above it and runs down on M7 to a test clock mux, which selects scan_clk
+when ``scan_mode`` is high. The mux output (``clk_root``) feeds three matched
+clock gates placed side by side. The core gate drives every clk_core register,
+and the half and quarter gates give clk_half and clk_quarter. The core gate's
+enable comes from a register that reads 1 after reset, not from a tie cell,
+because the timer passes no edge through an ASAP7 clock gate whose enable is
+constant. A two-bit counter on ``clk_root`` enables the half gate in every
+second and the quarter gate in every fourth core cycle. The generated clocks
+are defined on the gate outputs with ``-edges {1 2 5}`` and ``{1 2 9}``, so
+their high phase is half a core period. The divider registers, the core
+enable register and the reset synchronizer are clocked by ``clk_root``.
+Because the three trees start from equal gates at one point,
+their insertion delays can be matched at the crossing registers.
+
+The phase of each divided clock is given at its interface by a clk_core
+register output. ``up_phase`` is high in the core cycle that ends on a rising
+edge of clk_half, and ``cp_phase`` and ``eg_phase`` are high in the core cycle
+that ends on a rising edge of clk_quarter. Each port has its own register.
+
+ul_clk has its own test clock mux and tree. Functional clock gates (the
+pass-through stages and the section table) use the same wrapper with ``scan_en`` as test enable.
+Registers that capture a crossing use load enables, or one gate for each bank
+placed beside them, to allow their latency to be set. The divider gates take
+``scan_mode`` as test enable, and every tree carries scan_clk in shift. Clock
+buffers are SLVT (BUFx12 class) and flip-flops LVT, and clock wires are
+estimated with M5 and M7 resistance.
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, ``scan_en`` = 1), where scan_clk is the only clock. The
+flow's constraints leave ``scan_mode`` and ``scan_en`` free, so that shift
+paths get hold repair, and only the sign-off modes set them by case analysis.
+Full scan uses SDFHx1 flip-flops, swapped in after the floorplan and stitched
+by location after global placement. ASAP7's scan flip-flop has only an
+inverted output, and each chain inverts along its length. Chains do not mix
+clock domains and need no lock-up latches. There are 20 chains of at
+most about 1,000 flip-flops, and their split between the domains is fixed at
+the first synthesis. No chain ends on the first stage of a synchronizer.
+
+8 Resets
+========
+
+``rst_n`` resets the three related domains and ``ul_rst_n`` resets the
+pass-through. ``rst_n`` is synchronous to clk_core and timed at the pin, so
+that every slice released by the same edge divides in the same phase. It is
+registered twice on ``clk_root`` (``rst_meta`` and ``rst_sync``), and
+``rst_sync`` is the core reset. The clk_half and clk_quarter domains each take
+their reset from a register on their own clock that loads the core reset, so
+their ready and valid outputs change only on their own clock. ``ul_rst_n`` is
+asynchronous and passes a two-flip-flop synchronizer on ul_clk. Every reset
+inside is synchronous, because no ASAP7 scan flip-flop has an asynchronous
+reset.
+
+The dividers keep dividing during reset. The core reset falls at a core edge
+E1, and in the cycle before it (``rst_meta`` low, ``rst_sync`` high) the
+counter is made to load 3 at E1. clk_half and clk_quarter then rise at E2, the
+first core edge after the reset ends, and on every second and fourth core edge
+after that. The realignment can shorten one divided period at the release to
+between one and three core periods. That period carries no data, because every
+register of the divided domains is held in reset at both of its edges and
+their reset registers do not change at its first edge. The divider edge
+simulation checks the edges on the RTL and on the netlist.
+
+``rst_n`` must be low for at least 8 clk_core cycles. The core reset then stays
+high for 8 core cycles, which hold exactly two clk_quarter edges. The first
+loads the quarter reset register and the second resets every quarter register,
+and the half domain is reset the same way within the same window.
+``ul_rst_n`` must be low for at least 4 ul_clk cycles, two for the
+synchronizer, one to clear the valid stages and one for the synchronizer's
+uncertainty.
+
+What each reset does alone is listed below. The timing of each at the ports
+is given in the interface specification, section 12.
+
+=============  ===================================================================
+Reset          Action
+=============  ===================================================================
+``rst_n``      empties the section table, U-plane skid buffer, scatter pipeline and
+               egress FIFO, idles the sweep, forgets the expected symbol and any
+               pending strobe, invalidates the weight cache, sets the registers to
+               their defaults and clears ``cp_drop_count`` and ``cp_error``. The
+               grid banks are cleared after the release, and the weight store keeps
+               its contents. The divided clocks keep running, and the pass-through
+               is not affected.
+``ul_rst_n``   clears the valid registers of the three pass-through stages. The data
+               registers are not reset, and the mapper is not affected.
+=============  ===================================================================
+
+9 Crossings
+===========
+
+Every crossing among clk_core, clk_half and clk_quarter is a timed path, and
+none passes a synchronizer. ul_clk shares no path with them. The crossings
+are listed below with their handling.
+
+=========================  ==================  =====  ==========================================
+From                       To                   Bits  Handling
+=========================  ==================  =====  ==========================================
+half capture               core word register  1,024  source held 32 half cycles. The core
+                                                      register loads only on a core edge that
+                                                      is also a half edge and at least two
+                                                      core periods after the capture changed,
+                                                      by an enable qualified with the half
+                                                      phase. Multicycle setup 2, hold 1, with
+                                                      an RTL assertion of the enable phase
+core sweep request         half arbiter           14  toggle and word held at least 2 core
+                                                      cycles, one core period
+quarter section table      half scatter          ~40  entries stable while valid, one half
+                                                      period
+quarter weight stage       core weight cache    ~210  vector held until the next toggle, one
+                                                      core period, placed near the cache
+core antenna word          quarter FIFO          256  held 8 core cycles, written at the next
+                                                      quarter edge, one core period
+core sweep state           quarter               ~30  sweep active, swept and expected symbol,
+                                                      cache requests, held a quarter period
+quarter strobe, FIFO pops  core sweep            ~10  toggles held a quarter period, one core
+                                                      period
+half drop pulses           quarter status        few  toggles held a quarter period
+core reset                 half and quarter        1  one register in each domain, one core
+                                                      period
+``rst_n``                  core                    1  timed input, registered twice
+``ul_rst_n``               ul_clk                  1  two-flip-flop synchronizer
+=========================  ==================  =====  ==========================================
+
+The crossing registers of all three related clocks are balanced to one stated
+latency, with leaf buffers on the early trees, to keep skew within 80 ps.
+
+10 Floorplan
+============
+
+The outline is a rectangle, wider east to west with a ratio of 1.2, at a
+starting utilization of 53 percent with the macros included. The areas that
+set it are listed below. The mean of 0.20 um2 per instance is the working
+figure for this mix of 7.5-track ASAP7 cells with about 20 percent flip-flops.
+
+=====================  ================  ==========
+Item                   Count and size    Area (um2)
+=====================  ================  ==========
+grid macros            8 x 33.25 x 84.0      22,344
+weight macros          2 x 33.25 x 46.8       3,112
+standard cells         52,000 x 0.20         10,400
+total                                        35,856
+outline at 53 percent                        67,653
+=====================  ================  ==========
+
+A width of 1.2 times the height gives sqrt(67,653 x 1.2) = 284.9 um by 237.4
+um, rounded to about 285 x 238 um. The die size is fixed by the first
+synthesis, from its cell area in place of the working figure. The height
+leaves 238 - 2 x 84 = 70 um for the middle band between the macro rows.
+
+The floorplan follows the data flow from west to east. The regions are listed
+below with their planned extents, x from the west edge and y from the south
+edge.
+
+===============  ==========  ==========  =============================================
+Region           x (um)      y (um)      Content
+===============  ==========  ==========  =============================================
+pass-through     0 to 30     0 to 238    stage 1 under the north pins, stage 2 at mid
+                                         height, stage 3 above the south pins
+west band        30 to 56    0 to 238    ingress, parser, section table, registers,
+                                         status
+north macro row  56 to 229   154 to 238  L0a, channel, L0b, L1a, channel, L1b
+middle band      56 to 229   84 to 154   scatter at the west end, core word register,
+                                         combiner and sweep at the centre, clock root
+south macro row  56 to 229   0 to 84     L2a, channel, L2b, L3a, channel, L3b
+east column      229 to 285  0 to 238    weight store 0 in the north-east corner,
+                                         weight store 1 in the south-east corner,
+                                         weight cache, egress FIFO and output
+                                         register at mid height
+===============  ==========  ==========  =============================================
+
+The two banks of a layer face each other across a 20 um pin channel. A
+layer takes 33.25 + 20 + 33.25 = 86.5 um and a row of two layers 173 um.
+Pairs of different layers abut back to back. A channel holds its layer's write
+register, read multiplexer and half capture register. The grid macros are
+flush with the north and south core edges, and the weight store macros with
+the east edge and their corners. The macro field is centred on the die, so the
+clock root, the core word register and the combiner share the centre at
+x = 142.5 um, and the 1,024-bit read bus runs at most about 130 um from a
+channel to the core word register.
+
+The fakeram pins lie on M4 along one short edge, with the read data in the
+lower 37 um and the clock at the top. The macro orientations are listed below.
+They turn every pin edge to its channel and the read data pins to the middle
+band.
+
+==============================  ===========  =========================
+Macros                          Orientation  Pin edge
+==============================  ===========  =========================
+L0a, L1a (north row, bank a)    MY           east, to the channel
+L0b, L1b (north row, bank b)    R0           west, to the channel
+L2a, L3a (south row, bank a)    R180         east, to the channel
+L2b, L3b (south row, bank b)    MX           west, to the channel
+weight store 0                  R0           west, to the weight cache
+weight store 1                  MX           west, to the weight cache
+==============================  ===========  =========================
+
+The pass-through stays outside the macro field and crosses only the ingress
+buses. Signals route on M1 to M7. Long horizontal buses use M4 and M6,
+and the pass-through uses M5 and M7. The macros block M1 to M4, and signals
+may cross them on M5 to M7. The pins and their sides are given in the
+Broomedge-BPM integration notes, section 1.
+
+11 Power grid
+=============
+
+The block has one supply pair, VDD and VSS, at 0.70 V nominal. The grid layers
+are listed below with their starting widths and pitches, which the power-grid
+script sets and the sign-off IR check judges.
+
+=====  ==========  ==================  ==================================================================
+Layer  Direction   Width / pitch (um)  Use
+=====  ==========  ==================  ==================================================================
+M1     vertical    0.018 / 0.54        rails along every row
+M2     horizontal  0.018 / 0.54        rails along every row
+M5     vertical    0.12 / 2.16         straps over cells, and over every macro joining its M4 supply pins
+M6     horizontal  0.288 / 4.32        straps over cells
+M8     horizontal  1.6 / 20            mesh
+M9     vertical    1.6 / 20            mesh and block supply pins
+=====  ==========  ==================  ==================================================================
+
+Via stacks join the M6 straps to the M8 mesh through M7, where the M7 signal
+tracks leave room. The grid is fed over the M9 straps, which are the block's
+supply pins. At full activity the grid macros take 4.0 mW each and the weight
+macros 1.5 mW each, 35 mW in all, which is 50 mA at 0.70 V. A grid macro draws
+5.7 mA through its M4 pins and a weight macro 2.1 mA. The standard cells'
+current comes from the power check on the workload run and is entered in
+section 13. The limit of 3 percent is 21 mV on each rail. It is shared out as
+about 7 mV in the M8 and M9 mesh, 7 mV in the via stacks and straps, and 7 mV
+in the rails.
+
+12 Budgets
+==========
+
+Strobe to first egress word must take at most 12 clk_quarter cycles, which is
+48 core cycles. The planned path is listed below.
+
+===============================================  ===========
+Step                                             Core cycles
+===============================================  ===========
+strobe input register (clk_quarter)              4
+sweep start and read request to clk_half         3
+macro read and half capture                      2
+core word register (multicycle 2)                2
+subcarrier and weight select                     1
+multiply, add, lane sum, round                   5
+eight antennas into one word                     8
+egress FIFO write and output register            8
+total                                            33
+===============================================  ===========
+
+33 core cycles are 8.25 clk_quarter cycles, so the first word leaves at the
+ninth quarter edge after the strobe, 3 cycles inside the limit. The bound
+needs PRB 0 of the strobed symbol in the cache at the strobe (section 5).
+
+A symbol at 30 kHz spacing lasts 0.5 ms / 14 = 35.71 us on average, which is
+276.48 MHz x 35.71 us = 9,874 clk_quarter cycles. A symbol with the normal
+cyclic prefix is 4,384 samples at 122.88 MHz, which is 9,864 clk_quarter
+cycles, and the first symbol of each half subframe is 10,008. With four lanes
+a word leaves every second clk_quarter cycle, so the 3,276 words of a symbol
+take 6,552 cycles, and 6,551 from the first word to the last inclusive. After
+the latency of about 9 cycles, the shortest symbol leaves about 3,300 cycles
+of egress backpressure a symbol before the next strobe overruns the sweep.
+
+Clock insertion is at most 350 ps for clk_core and 420 ps for the divided
+clocks, both from the clk_core pin, and 350 ps for ul_clk from its own pin.
+The planned clk_core path is about 60 ps for the mux and gate, 15 ps of M7
+trunk from the north pin and about 260 ps of SLVT-buffered tree, 335 ps in
+all. The divided
+trees have the same start and use part of their larger allowance to match
+clk_core at the crossing registers. Skew is at most 80 ps in each domain and
+between clk_core and the divided clocks at every crossing register. The macro
+clock pins are planned about 40 ps early within that skew (section 4).
+
+At most 35 percent of the instances may be SLVT, which is 18,200 of 52,000.
+Flip-flops, about 20 percent of the instances, stay LVT. The clock tree takes
+about 600 SLVT buffers at about 20 sinks a leaf. That leaves about 17,600
+SLVT cells, about two fifths of the logic cells, for paths that need them. A Vt
+recovery pass after routing returns cells with slack to LVT.
+
+Static IR drop is at most 3 percent on each rail, budgeted in section 11.
+
+The targets and their planned values are summarized below. Every planned value
+is derived here and none has been measured yet.
+
+=================================  =================  ===================
+Target                             Limit              Planned
+=================================  =================  ===================
+strobe to first word               12 clk_quarter     about 9
+symbol egress, first to last word  6,552 clk_quarter  6,551
+back-to-back symbols, workload     at least 3         3 or more
+clk_core and ul_clk insertion      350 ps             335 ps
+divided clock insertion            420 ps             matched to clk_core
+skew in a domain and at crossings  80 ps              within 80 ps
+SLVT share                         35 %               under 35 %
+static IR drop per rail            3 % (21 mV)        7 + 7 + 7 mV
+=================================  =================  ===================
+
+13 Implementation status
+========================
+
+The figures below are entered as the implementation reaches them. Each names
+the run that made it.
+
+=================================  =========================  ==============
+Item                               Value                      Run
+=================================  =========================  ==============
+cells at first synthesis           not yet run
+placed cells at first placement    not yet run
+``LANES``                          4, planned, until counted
+die size                           285 x 238 um, planned
+scan chains and their split        20, planned
+strobe to first word               not yet run                workload
+symbol egress, first to last word  not yet run                workload
+standard-cell power and current    not yet run
+Murphi models, findings and cuts   not yet run                ``make model``
+RTL freeze                         not declared
+=================================  =========================  ==============
