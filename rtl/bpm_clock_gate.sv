@@ -1,0 +1,19 @@
+// ============================================================================
+// bpm_clock_gate.sv  Integrated clock gate cell
+// ============================================================================
+
+module bpm_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L gate (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

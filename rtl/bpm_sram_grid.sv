@@ -1,0 +1,23 @@
+// ============================================================================
+// bpm_sram_grid.sv  256x256 single-port SRAM macro
+// ============================================================================
+
+module bpm_sram_grid (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  fakeram7_256x256 memory (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
