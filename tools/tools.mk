@@ -1,0 +1,88 @@
+# ============================================================================
+# tools.mk  Tool names and the rules that run them
+# ============================================================================
+# Included by the Makefile, which runs from the repository root.
+
+# ============================================================================
+# Tools
+# ============================================================================
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# ============================================================================
+# Common paths
+# ============================================================================
+
+BPM_BUILD   ?= build/bpm
+BPM_REPORTS ?= $(BPM_BUILD)/reports
+BPM_LOGS    ?= $(BPM_BUILD)/logs
+LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_SOURCES ?= rtl/bpm_pkg.sv $(filter-out rtl/bpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Slow-corner Liberty as synthesis reads it, macros last
+SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+             $(foreach family,SIMPLE AO OA INVBUF,$(foreach flavour,LVT SLVT, \
+               $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_2*.lib.gz)))) \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/fakeram7_256x256.lib \
+             $(LIB_DIR)/fakeram7_64x256.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_SDC     ?= constraints/bpm_flow.sdc
+SYNTH_THREADS ?= 8
+
+$(BPM_BUILD)/1_synth.v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC)
+	@mkdir -p $(BPM_LOGS)
+	$(SYNTH) tools/synth.tcl $(BPM_BUILD) $(BPM_REPORTS) $(SYNTH_SDC) $(SYNTH_THREADS) \
+	  $(RTL_SOURCES) > $(BPM_LOGS)/1_synth.log 2>&1 || (tail -n 30 $(BPM_LOGS)/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(BPM_LOGS)/1_synth.log
+
+.PHONY: synth
+synth: $(BPM_BUILD)/1_synth.v
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# make equiv                                     synthesized netlist
+# make equiv EQUIV_NETLIST=N.v EQUIV_DROP=scan_out   placed netlist, chains stitched
+
+EQUIV_NETLIST ?= $(BPM_BUILD)/1_synth.v
+EQUIV_DROP    ?=
+EQUIV_DIR     ?= $(BPM_BUILD)/equiv
+EQUIV_THREADS ?= 8
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	@mkdir -p $(BPM_LOGS)
+	tools/equiv.sh $(EQUIV_NETLIST) $(BPM_BUILD)/1_synth_stages $(EQUIV_DIR) "$(EQUIV_DROP)" \
+	  $(EQUIV_THREADS) "$(SLOW_LIBS)" $(RTL_SOURCES) > $(BPM_LOGS)/equiv.log 2>&1 \
+	  || (tail -n 30 $(BPM_LOGS)/equiv.log; exit 1)
+	@tail -n 3 $(BPM_LOGS)/equiv.log
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# $(call simulate,LIST,TOP,LOG,WORDS) runs one four-state simulation of a file
+# list and fails on $error or a failed assertion. Netlist runs add the cell
+# models and -nospecify.
+
+SIM_SEED ?= 1
+
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(4) > $(3) 2>&1 \
+           || (tail -n 30 $(3); exit 1)
+
+# Cell models from the slow Liberty, without delays. Clock gates get none, so
+# a netlist run brings its own.
+CELL_MODELS := $(BPM_BUILD)/cells/asap7_cells.v
+
+$(CELL_MODELS): $(SLOW_LIBS)
+	@mkdir -p $(dir $@)
+	$(SYNTH) models $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $@ > $@.log 2>&1 \
+	  || (tail -n 30 $@.log; exit 1)
