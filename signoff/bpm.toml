@@ -1,0 +1,76 @@
+# ============================================================================
+# bpm.toml  Sign-off configuration of the bpm block
+# ============================================================================
+
+include = "signoff/bpm.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[files]
+synth = "build/bpm/1_synth.v"
+def   = "build/bpm/6_final.def"
+gds   = "build/bpm/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bpm_shift.sdc"]
+
+# ============================================================================
+# Ports
+# ============================================================================
+# The symbol number comes with the IFFT's strobe and has its budget.
+
+[[timing.port]]
+name     = "eg_symbol"
+modes    = ["func"]
+input_ns = [0.0, 1.63]
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The platform ships no usable model of either SRAM.
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ul_rst_n"]
+reason = "asynchronous pass-through reset from outside the block, taken by a two-stage synchronizer on ul_clk"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
