@@ -183,7 +183,10 @@ symbol plus one (modulo 16), and a symbol s is earlier when
 (s - expected) mod 16 is 8 or more. The symbol being swept therefore counts as
 earlier, and a late record can never wait in a slot for the count to wrap.
 After a reset there is no expected symbol until the first strobe, and no
-record is dropped for its symbol.
+record is dropped for its symbol. A record taken then can name a symbol that
+is never swept, so when a sweep starts, every slot whose symbol lies behind
+the swept one ((s - swept) mod 16 of 8 or more) is freed at once. The Murphi
+model of the grid messages found this case (section 6.1).
 
 The scatter looks up the entry of (symbol, layer, section) for each U-plane
 section, reading the clk_quarter table from clk_half. Entries are stable while
@@ -250,9 +253,12 @@ a stray beat of an old symbol is dropped at once instead of blocking the port
 until the count wraps.
 
 The read and the clear of word w take two consecutive clk_half cycles on all
-four layer ports. A sweep read waits while a read-modify-write on word w is in
-flight in any layer, so a merge always lands wholly before the read or, once P
-has passed w, is late. The read-modify-write takes three clk_half cycles
+four layer ports. A sweep read waits while any read-modify-write is in flight
+in any layer, on any word, because a merge writes two cycles after its read
+and would otherwise collide with the clear. A merge on word w therefore lands
+wholly before the read or, once P has passed w, is late. While a sweep read
+is pending, the arbiter grants no new scatter access, so a run of full-word
+writes cannot starve the sweep; the read is granted within 3 clk_half cycles. The read-modify-write takes three clk_half cycles
 (read, capture and merge, write). A following merge into the same word must
 see the earlier write, so the scatter forwards its last written word of each
 layer to it. A forward entry is invalidated when the sweep clears its word.
@@ -260,8 +266,47 @@ layer to it. A forward entry is invalidated when the sweep clears its word.
 The ordering between sweep and scatter, and the forwarding, are checked by two
 Murphi models (``make model``). One models the messages, and one models the
 read-modify-write pipeline cycle by cycle with the stalls and the bypass given
-here. What they find, what their writer had to decide and what they leave out
-is entered in section 13.
+here. What they found, what their writer had to decide and what they leave
+out is given in section 6.1.
+
+6.1 Model findings
+------------------
+
+Both models pass (``make model``, 3 min 36 s). The pipeline model has one
+layer, two words (word 1 shared by the last beat of one section and the first
+beat of the next) and symbols modulo 4, with 76,312 states. The messages model
+lets every unit move at its own pace, so any crossing delay is covered, and it
+runs twice, once with the section table (3.9 million states) and once with
+short sections and a remembered strobe (3.0 million states), because both
+together did not finish within 15 minutes. ``make model-faults`` plants ten
+faults (forward entry kept over the clear, no forward register, lateness at
+entry, no symbol number with the pointer, a word-only sweep wait, stale
+records and others), and the models catch each one with a counterexample.
+
+The models found four points against the first form of these rules, and the
+rules above and in section 5 now hold the fixes.
+
+==  ==============================================  ======================================
+#   Finding                                         Fix
+==  ==============================================  ======================================
+1   A sweep read that waits only for a merge on     The read waits for every merge in
+    its own word lets its clear collide with the    flight.
+    write of a merge on another word.
+2   A record for a finished or earlier symbol can   Such records are dropped (error bit 1).
+    hold a free slot until the count wraps.
+3   After a reset, a record for a symbol before     Slots behind a starting sweep are
+    the first strobe is never freed.                freed.
+4   A skipped symbol number (a dropped strobe)      Stated as an outcome in the interface
+    lets the next sweep send the skipped            specification: the data of that sweep
+    symbol's beats.                                 is undefined.
+==  ==============================================  ======================================
+
+The models leave out the core side of the sweep, the capture crossing, the
+egress, the weights and the loader, and data values (each half word records
+only which symbol wrote it). They have one layer, so the four-port read is
+modelled as one port, and they do not model a reset in mid-traffic or the grid
+clear. A beat that waits longer than eight symbols, which the modulo-16 count
+would misjudge, is outside them.
 
 7 Clocks and modes
 ==================
@@ -595,6 +640,6 @@ scan chains and their split        20, planned
 strobe to first word               not yet run                workload
 symbol egress, first to last word  not yet run                workload
 standard-cell power and current    not yet run
-Murphi models, findings and cuts   not yet run                ``make model``
+Murphi models, findings and cuts   pass, four findings        ``make model``
 RTL freeze                         not declared
 =================================  =========================  ==============

@@ -62,6 +62,7 @@ module bpm_section_table
   logic                   expected_sample;
   logic [SYMBOL_BITS-1:0] expected_symbol_sample;
   logic                   sweep_end;
+  logic                   sweep_start;
 
   always_ff @(posedge clk_quarter) begin
     if (quarter_reset) begin
@@ -84,7 +85,8 @@ module bpm_section_table
     end
   end
 
-  assign sweep_end = active_previous && !active_sample;
+  assign sweep_end   = active_previous && !active_sample;
+  assign sweep_start = active_sample && !active_previous;
 
   // ==========================================================================
   // Slots
@@ -111,18 +113,25 @@ module bpm_section_table
   logic [SLOTS-1:0]       slot_target;
   logic [SLOTS-1:0]       slot_insert;
   logic [SLOTS-1:0]       slot_clear;
+  logic [SLOTS-1:0]       slot_behind;
+  logic [SLOTS-1:0][SYMBOL_BITS-1:0] slot_distance;
   logic [SYMBOL_BITS-1:0] record_distance;
   logic                   record_late;
   logic                   target_full;
   logic                   record_take;
   logic [8:0]             record_end;
 
+  // A slot is freed when its sweep ends. A slot whose symbol lies behind a
+  // sweep that starts is freed then too, because records taken before the
+  // first strobe after reset may name a symbol that is never swept.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_state
     assign slot_used[slot]  = entry_valid[slot][0];
     assign slot_full[slot]  = entry_valid[slot][ENTRIES-1];
     assign slot_hit[slot]   = slot_used[slot] && slot_symbol[slot] == record_symbol;
     assign slot_swept[slot] = slot_used[slot] && active_sample && slot_symbol[slot] == symbol_sample;
-    assign slot_clear[slot] = quarter_reset || (sweep_end && slot_used[slot] && slot_symbol[slot] == swept_symbol);
+    assign slot_distance[slot] = slot_symbol[slot] - symbol_sample;
+    assign slot_behind[slot]   = sweep_start && slot_used[slot] && slot_distance[slot][SYMBOL_BITS-1];
+    assign slot_clear[slot]    = quarter_reset || slot_behind[slot] || (sweep_end && slot_used[slot] && slot_symbol[slot] == swept_symbol);
   end
 
   // ==========================================================================
