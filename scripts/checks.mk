@@ -1,0 +1,280 @@
+# ============================================================================
+# checks.mk  The project's own checks and their fault runs
+# ============================================================================
+# Included by the Makefile after tools/tools.mk and flow/flow.mk. Each check
+# prints FIGURE lines and ends on PASS or FAIL. Each NAME-fault target feeds
+# its check one bad input and fails unless the check fails on it.
+
+CHECK_DIR     ?= $(BPM_BUILD)/checks
+CHECK_THREADS ?= 3
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# make signoff runs the checks on the final views. A run on earlier stages
+# names them, for example
+#   make check-scan SCAN_NETLIST=build/bpm/4_place.v
+#   make check-clocks CLOCKS_DEF=build/bpm/5_cts.def CLOCKS_SPEF=
+
+FINAL_STAGE        ?= 6_final
+DIVIDER_NETLISTS   ?= $(BPM_BUILD)/1_synth.v $(BPM_BUILD)/$(FINAL_STAGE).v
+FOURSTATE_NETLISTS ?= $(BPM_BUILD)/1_synth.v $(BPM_BUILD)/$(FINAL_STAGE).v
+SCAN_NETLIST       ?= $(BPM_BUILD)/$(FINAL_STAGE).v
+SLVT_DEF           ?= $(BPM_BUILD)/$(FINAL_STAGE).def
+CLOCKS_DEF         ?= $(BPM_BUILD)/$(FINAL_STAGE).def
+CLOCKS_SPEF        ?= $(BPM_BUILD)/$(FINAL_STAGE).spef
+CLOCKS_MODE        ?= propagated
+CHECK_SDC          ?= constraints/bpm_func.sdc
+
+# The path table takes the latest stage on disk, with its extracted
+# parasitics where the stage wrote them
+TABLE_STAGES ?= $(FINAL_STAGE) 6_route 5_cts 4_place
+TABLE_DEF    ?= $(firstword $(wildcard $(TABLE_STAGES:%=$(BPM_BUILD)/%.def)))
+TABLE_SPEF   ?= $(wildcard $(TABLE_DEF:.def=.spef))
+TABLE_MODE   ?= $(if $(filter %/4_place.def,$(TABLE_DEF)),ideal,propagated)
+TABLE_FILE   ?= doc/path_groups.rst
+
+# ============================================================================
+# Simulation file lists
+# ============================================================================
+# $(call check_list,FILE,DESIGN,TESTBENCH) writes a file list. A netlist
+# list starts with a generated line that defines NETLIST for the testbench.
+
+CHECK_MODELS   := $(sort $(wildcard rtl/models/*.sv)) $(CELL_MODELS) tests/cases/icg_cells.sv
+CHECK_CASES    := tests/cases/dividers_tb.sv tests/cases/fourstate_tb.sv tests/cases/scan_tb.sv \
+                  tests/cases/icg_cells.sv
+NETLIST_DEFINE := $(CHECK_DIR)/netlist_view.sv
+
+$(NETLIST_DEFINE):
+	@mkdir -p $(@D)
+	@echo '`define NETLIST' > $@
+
+check_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) $(CHECK_MODELS) $(3) > $(1)
+netlist_of = $(NETLIST_DEFINE) $(1)
+label_of   = $(notdir $(basename $(1)))
+
+# $(call check_sim,NAME,LIST,TOP,WORDS,FIGURES) runs one simulation and
+# judges its log.
+check_sim = { rm -f $(CHECK_DIR)/$(1).log; $(call simulate,$(2),$(3),$(CHECK_DIR)/$(1).log,$(4)); \
+            scripts/check_log.sh $(CHECK_DIR)/$(1).log $$? $(5); }
+
+# ============================================================================
+# Divided clock edges
+# ============================================================================
+
+# $(call divider_run,NETLIST) simulates one netlist.
+divider_run = $(call check_list,$(CHECK_DIR)/dividers_$(call label_of,$(1)).f,$(call netlist_of,$(1)), \
+                tests/cases/dividers_tb.sv) && \
+              $(call check_sim,dividers_$(call label_of,$(1)),$(CHECK_DIR)/dividers_$(call label_of,$(1)).f, \
+                dividers_tb,+label=$(call label_of,$(1)), \
+                $(foreach figure,trials edges misses,dividers_$(call label_of,$(1))_$(figure)))
+
+.PHONY: check-dividers check-dividers-fault
+check-dividers: $(CELL_MODELS) $(NETLIST_DEFINE) $(RTL_SOURCES) $(CHECK_CASES)
+	@status=0; \
+	$(call check_list,$(CHECK_DIR)/dividers_rtl.f,$(RTL_SOURCES),tests/cases/dividers_tb.sv); \
+	{ $(call check_sim,dividers_rtl,$(CHECK_DIR)/dividers_rtl.f,dividers_tb,+label=rtl, \
+	  dividers_rtl_trials dividers_rtl_edges dividers_rtl_misses); } || status=1; \
+	$(foreach netlist,$(DIVIDER_NETLISTS),{ $(call divider_run,$(netlist)); } || status=1;) \
+	exit $$status
+
+# The divider is realigned to 2 instead of 3 at the end of reset, so both
+# divided clocks rise one core edge late.
+DIVIDER_FAULT_RTL := $(CHECK_DIR)/fault/dividers/bpm_clocks.sv
+
+check-dividers-fault: $(CELL_MODELS) $(RTL_SOURCES) $(CHECK_CASES)
+	@mkdir -p $(dir $(DIVIDER_FAULT_RTL))
+	@sed "s/reset_release ? 2'd3/reset_release ? 2'd2/" rtl/bpm_clocks.sv > $(DIVIDER_FAULT_RTL)
+	@if cmp -s rtl/bpm_clocks.sv $(DIVIDER_FAULT_RTL); then echo "fault: not applied"; exit 1; fi
+	@$(call check_list,$(CHECK_DIR)/dividers_fault.f, \
+	  $(patsubst rtl/bpm_clocks.sv,$(DIVIDER_FAULT_RTL),$(RTL_SOURCES)),tests/cases/dividers_tb.sv)
+	@if { $(call check_sim,dividers_fault,$(CHECK_DIR)/dividers_fault.f,dividers_tb,+label=fault, \
+	  dividers_fault_misses); } > $(CHECK_DIR)/dividers_fault.verdict 2>&1; then \
+	  echo "fault: the divider check passed a late divider"; exit 1; fi
+	@grep -q '^FAIL dividers clk_half' $(CHECK_DIR)/dividers_fault.log \
+	  || (echo "fault: the divider check failed otherwise than on clk_half"; exit 1)
+	@grep -m 1 '^FAIL dividers clk_half' $(CHECK_DIR)/dividers_fault.log
+	@echo "fault: the late divider was caught"
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+# $(call fourstate_run,NETLIST) simulates one netlist.
+fourstate_run = $(call check_list,$(CHECK_DIR)/fourstate_$(call label_of,$(1)).f,$(call netlist_of,$(1)), \
+                  tests/cases/fourstate_tb.sv) && \
+                $(call check_sim,fourstate_$(call label_of,$(1)),$(CHECK_DIR)/fourstate_$(call label_of,$(1)).f, \
+                  fourstate_tb,+label=$(call label_of,$(1)), \
+                  $(foreach figure,samples unknown,fourstate_$(call label_of,$(1))_$(figure)))
+
+.PHONY: check-fourstate check-fourstate-fault
+check-fourstate: $(CELL_MODELS) $(NETLIST_DEFINE) $(RTL_SOURCES) $(CHECK_CASES)
+	@status=0; \
+	$(call check_list,$(CHECK_DIR)/fourstate_rtl.f,$(RTL_SOURCES),tests/cases/fourstate_tb.sv); \
+	{ $(call check_sim,fourstate_rtl,$(CHECK_DIR)/fourstate_rtl.f,fourstate_tb,+label=rtl, \
+	  fourstate_rtl_samples fourstate_rtl_unknown); } || status=1; \
+	$(foreach netlist,$(FOURSTATE_NETLISTS),{ $(call fourstate_run,$(netlist)); } || status=1;) \
+	exit $$status
+
+# The divider is never realigned, so it keeps its unknown power-up count and
+# the phase outputs stay unknown.
+FOURSTATE_FAULT_RTL := $(CHECK_DIR)/fault/fourstate/bpm_clocks.sv
+
+check-fourstate-fault: $(CELL_MODELS) $(RTL_SOURCES) $(CHECK_CASES)
+	@mkdir -p $(dir $(FOURSTATE_FAULT_RTL))
+	@sed "s/= reset_release ? 2'd3 : phase_count/= phase_count/" rtl/bpm_clocks.sv > $(FOURSTATE_FAULT_RTL)
+	@if cmp -s rtl/bpm_clocks.sv $(FOURSTATE_FAULT_RTL); then echo "fault: not applied"; exit 1; fi
+	@$(call check_list,$(CHECK_DIR)/fourstate_fault.f, \
+	  $(patsubst rtl/bpm_clocks.sv,$(FOURSTATE_FAULT_RTL),$(RTL_SOURCES)),tests/cases/fourstate_tb.sv)
+	@if { $(call check_sim,fourstate_fault,$(CHECK_DIR)/fourstate_fault.f,fourstate_tb,+label=fault, \
+	  fourstate_fault_unknown); } > $(CHECK_DIR)/fourstate_fault.verdict 2>&1; then \
+	  echo "fault: the four-state check passed an unaligned divider"; exit 1; fi
+	@grep -q '^FAIL fourstate up_phase' $(CHECK_DIR)/fourstate_fault.log \
+	  || (echo "fault: the four-state check failed otherwise than on up_phase"; exit 1)
+	@grep -m 1 '^FAIL fourstate up_phase' $(CHECK_DIR)/fourstate_fault.log
+	@echo "fault: the unknown phase outputs were caught"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# The chains are traced from the netlist, then shifted in the simulator.
+
+SCAN_CHAINS := 20
+
+# $(call scan_run,NAME,NETLIST) traces and shifts the chains of a netlist.
+scan_run = mkdir -p $(CHECK_DIR) && tclsh scripts/scan_chains.tcl $(2) $(SCAN_CHAINS) \
+             $(CHECK_DIR)/$(1).chains > $(CHECK_DIR)/$(1)_chains.log 2>&1; \
+           scripts/check_log.sh $(CHECK_DIR)/$(1)_chains.log $$? \
+             scan_chains scan_flops_total scan_flops_chained scan_longest_chain \
+           && $(call check_list,$(CHECK_DIR)/$(1).f,$(2),tests/cases/scan_tb.sv) \
+           && $(call check_sim,$(1),$(CHECK_DIR)/$(1).f,scan_tb,+chains=$(CHECK_DIR)/$(1).chains, \
+                scan_shift_cycles scan_mismatches)
+
+.PHONY: check-scan check-scan-fault
+check-scan: $(CELL_MODELS) $(CHECK_CASES) scripts/scan_chains.tcl
+	@$(call scan_run,scan,$(SCAN_NETLIST))
+
+# The first scan flip-flop whose scan enable comes from the buffer tree gets
+# a constant 0 instead, so it captures its functional input in shift.
+SCAN_FAULT_NETLIST := $(CHECK_DIR)/fault/scan/netlist.v
+
+check-scan-fault: $(CELL_MODELS) $(CHECK_CASES) scripts/scan_chains.tcl
+	@mkdir -p $(dir $(SCAN_FAULT_NETLIST))
+	@sed "0,/\.SE(scan_enable_leaf_net_[0-9]*)/s//.SE(1'b0)/" $(SCAN_NETLIST) > $(SCAN_FAULT_NETLIST)
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_FAULT_NETLIST); then echo "fault: not applied"; exit 1; fi
+	@if { $(call scan_run,scan_fault,$(SCAN_FAULT_NETLIST)); } > $(CHECK_DIR)/scan_fault.verdict 2>&1; then \
+	  echo "fault: the scan check passed a flip-flop without scan enable"; exit 1; fi
+	@grep -q '^PASS scan_chains' $(CHECK_DIR)/scan_fault_chains.log \
+	  && grep -q '^FAIL scan chain' $(CHECK_DIR)/scan_fault.log \
+	  || (echo "fault: the scan check failed otherwise than in the shift"; exit 1)
+	@grep -m 1 '^FAIL scan chain' $(CHECK_DIR)/scan_fault.log
+	@echo "fault: the flip-flop without scan enable was caught"
+
+# ============================================================================
+# Layout checks
+# ============================================================================
+# $(call layout_check,SCRIPT,LOG,SETTINGS) runs one script on a DEF in the
+# open timer, with the flow's views.
+
+layout_check = mkdir -p $(CHECK_DIR) && $(FLOW_ENV) NUM_CORES=$(CHECK_THREADS) $(3) \
+               $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $(2) 2>&1 < /dev/null
+
+# SLVT share and utilization
+.PHONY: check-slvt check-slvt-fault
+check-slvt: scripts/check_slvt.tcl
+	@$(call layout_check,scripts/check_slvt.tcl,$(CHECK_DIR)/slvt.log,CHECK_DEF=$(SLVT_DEF)); \
+	  scripts/check_log.sh $(CHECK_DIR)/slvt.log $$? stdcell_instances slvt_share_pct core_utilization_pct
+
+# Every LVT gate, buffer and inverter is swapped for its SLVT twin.
+SLVT_FAULT_DEF := $(CHECK_DIR)/fault/slvt/layout.def
+
+check-slvt-fault: scripts/check_slvt.tcl
+	@mkdir -p $(dir $(SLVT_FAULT_DEF))
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/s/ ((BUF|INV|NAND|NOR|AND|OR|XOR|XNOR|AO|OA|AOI|OAI)[A-Za-z0-9]*)_ASAP7_75t_L / \1_ASAP7_75t_SL /' \
+	  $(SLVT_DEF) > $(SLVT_FAULT_DEF)
+	@if cmp -s $(SLVT_DEF) $(SLVT_FAULT_DEF); then echo "fault: not applied"; exit 1; fi
+	@if $(call layout_check,scripts/check_slvt.tcl,$(CHECK_DIR)/slvt_fault.log,CHECK_DEF=$(SLVT_FAULT_DEF)); then \
+	  echo "fault: the SLVT check passed an SLVT-heavy layout"; exit 1; fi
+	@grep -m 1 '^FAIL slvt SLVT share' $(CHECK_DIR)/slvt_fault.log \
+	  || (echo "fault: the SLVT check failed otherwise than on the share"; tail -n 5 $(CHECK_DIR)/slvt_fault.log; exit 1)
+	@echo "fault: the SLVT-heavy layout was caught"
+
+# Skew and insertion delay, one session a corner
+CHECK_SCENES := slow fast
+
+clock_figures = $(foreach clock,clk_core clk_half clk_quarter ul_clk, \
+                  clock_insertion_$(clock)_$(1)_ps clock_skew_$(clock)_$(1)_ps) \
+                $(foreach pair,clk_core_clk_half clk_core_clk_quarter clk_half_clk_quarter, \
+                  crossing_skew_$(pair)_$(1)_ps)
+CLOCK_SETTINGS = CHECK_DEF=$(CLOCKS_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CLOCKS_SPEF) \
+                 CHECK_CLOCKS=$(CLOCKS_MODE)
+
+.PHONY: check-clocks check-clocks-fault
+check-clocks: scripts/check_clocks.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@status=0; \
+	$(foreach scene,$(CHECK_SCENES), \
+	  $(call layout_check,scripts/check_clocks.tcl,$(CHECK_DIR)/clocks_$(scene).log, \
+	    $(CLOCK_SETTINGS) CHECK_SCENE=$(scene)); \
+	  scripts/check_log.sh $(CHECK_DIR)/clocks_$(scene).log $$? $(call clock_figures,$(scene)) || status=1;) \
+	exit $$status
+
+# The constraints slow down the leaf buffer of one grid word register ten
+# times, which must show as skew at the slow corner.
+check-clocks-fault: scripts/check_clocks.tcl scripts/timing_setup.tcl tests/cases/clocks_slow_leaf.sdc
+	@if $(call layout_check,scripts/check_clocks.tcl,$(CHECK_DIR)/clocks_fault.log, \
+	  $(CLOCK_SETTINGS) CHECK_SCENE=slow CHECK_SDC=tests/cases/clocks_slow_leaf.sdc); then \
+	  echo "fault: the clock check passed a slow leaf buffer"; exit 1; fi
+	@grep -m 1 '^FAIL clocks .*skew' $(CHECK_DIR)/clocks_fault.log \
+	  || (echo "fault: the clock check failed otherwise than on skew"; tail -n 5 $(CHECK_DIR)/clocks_fault.log; exit 1)
+	@echo "fault: the slow leaf buffer was caught"
+
+# ============================================================================
+# Path group table
+# ============================================================================
+# Each corner is measured in its own session, then the document is written.
+
+TABLE_SETTINGS = CHECK_DEF=$(TABLE_DEF) CHECK_SPEF=$(TABLE_SPEF) CHECK_CLOCKS=$(TABLE_MODE)
+
+# $(call table_run,NAME,SDC,DOCUMENT) measures both corners and writes DOCUMENT.
+table_run = mkdir -p $(CHECK_DIR) && \
+            if [ -z "$(TABLE_DEF)" ]; then echo "FAIL path_table no layout stage among $(TABLE_STAGES)"; exit 1; fi; \
+            status=0; \
+            rm -f $(CHECK_DIR)/$(1)_document.log; \
+            $(foreach scene,$(CHECK_SCENES), \
+              rm -f $(CHECK_DIR)/$(1)_$(scene).data; \
+              $(call layout_check,scripts/path_table.tcl,$(CHECK_DIR)/$(1)_$(scene).log, \
+                $(TABLE_SETTINGS) CHECK_SDC=$(2) CHECK_SCENE=$(scene) TABLE_DATA=$(CHECK_DIR)/$(1)_$(scene).data); \
+              scripts/check_log.sh $(CHECK_DIR)/$(1)_$(scene).log $$? path_groups_$(scene) || status=1;) \
+            [ $$status = 0 ] && \
+            tclsh scripts/path_document.tcl $(CHECK_DIR)/$(1)_slow.data $(CHECK_DIR)/$(1)_fast.data $(3) \
+              "make path-table on $(TABLE_DEF)" > $(CHECK_DIR)/$(1)_document.log 2>&1; \
+            scripts/check_log.sh $(CHECK_DIR)/$(1)_document.log $$? path_groups path_exceptions
+
+.PHONY: path-table path-table-fault
+path-table: scripts/path_table.tcl scripts/path_document.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@$(call table_run,path_table,$(CHECK_SDC),$(TABLE_FILE))
+
+# The multicycle exception loses the comment that gives its reason.
+TABLE_FAULT_SDC := $(CHECK_DIR)/fault/path_table/bpm_func.sdc
+
+path-table-fault: scripts/path_table.tcl scripts/path_document.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@mkdir -p $(dir $(TABLE_FAULT_SDC))
+	@awk 'BEGIN {RS = ""; ORS = "\n\n"} /set_multicycle_path/ {gsub(/(^|\n)#[^\n]*/, "")} {print}' \
+	  $(CHECK_SDC) > $(TABLE_FAULT_SDC)
+	@if cmp -s $(CHECK_SDC) $(TABLE_FAULT_SDC); then echo "fault: not applied"; exit 1; fi
+	@if $(call layout_check,scripts/path_table.tcl,$(CHECK_DIR)/path_table_fault.log, \
+	  $(TABLE_SETTINGS) CHECK_SDC=$(TABLE_FAULT_SDC) CHECK_SCENE=slow \
+	  TABLE_DATA=$(CHECK_DIR)/path_table_fault.data); then \
+	  echo "fault: the path table took an exception without a reason"; exit 1; fi
+	@grep -m 1 '^FAIL path_table no reason' $(CHECK_DIR)/path_table_fault.log \
+	  || (echo "fault: the path table failed otherwise"; tail -n 5 $(CHECK_DIR)/path_table_fault.log; exit 1)
+	@echo "fault: the exception without a reason was caught"
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+.PHONY: checks checks-fault
+checks: check-dividers check-fourstate check-scan check-slvt check-clocks path-table
+checks-fault: check-dividers-fault check-fourstate-fault check-scan-fault check-slvt-fault \
+              check-clocks-fault path-table-fault
