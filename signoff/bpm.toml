@@ -9,10 +9,15 @@ design  = "design.json"
 # Views
 # ============================================================================
 
+# The stage folder is a variable so that a run of the flow in another folder
+# can be judged with -D stages=FOLDER.
+[vars]
+stages = "build/bpm"
+
 [files]
-synth = "build/bpm/1_synth.v"
-def   = "build/bpm/6_final.def"
-gds   = "build/bpm/6_final.gds"
+synth = "$stages/1_synth.v"
+def   = "$stages/8_eco.def"
+gds   = "$stages/8_eco.gds"
 
 # ============================================================================
 # Modes
