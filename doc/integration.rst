@@ -5,47 +5,47 @@ Broomedge-BPM integration notes
 1 Pins and sides
 ================
 
-The block is a flat rectangle of about 285 x 238 um, wider east to west, whose
-final size is fixed by the first synthesis. Data enters on the west edge and
-leaves on the east edge, and the uplink bus passes from north to south through
-a strip of about 30 um at the west end. The 1,129 signal pins are grouped by
-side as listed below.
+The block is a flat rectangle of 282.96 x 237.60 um, wider east to west. Data
+enters on the west edge and leaves on the east edge, and the uplink bus passes
+from north to south through a strip of about 30 um at the west end. The 1,129
+signal pins are grouped by side as listed below (positions in um from the
+die's lower left corner).
 
-+-------+----------------------------+-------+---------+--------------------------------+
-| Side  | Pins                       | Count | Layers  | Position                       |
-+=======+============================+=======+=========+================================+
-| north | ``ul_in_valid``,           | 291   | M5, M7  | over the pass-through strip, x |
-|       | ``ul_in_data``,            |       |         | 0 to 30 um, 0.096 um apart     |
-|       | ``ul_clk``, ``ul_rst_n``   |       |         |                                |
-+-------+----------------------------+-------+---------+--------------------------------+
-| north | ``clk_core``, ``rst_n``    | 2     | M7      | above the clock root, x about  |
-|       |                            |       |         | 142.5 um                       |
-+-------+----------------------------+-------+---------+--------------------------------+
-| south | ``ul_out_valid``,          | 289   | M5, M7  | under the pass-through strip,  |
-|       | ``ul_out_data``            |       |         | each bit below its             |
-|       |                            |       |         | ``ul_in_data`` bit             |
-+-------+----------------------------+-------+---------+--------------------------------+
-| west  | ``cp_`` group and          | 89    | M4, M6  | north of the U-plane group     |
-|       | ``cp_phase``               |       |         |                                |
-+-------+----------------------------+-------+---------+--------------------------------+
-| west  | ``up_`` group and          | 151   | M4, M6  | middle of the edge, level with |
-|       | ``up_phase``               |       |         | the middle band                |
-+-------+----------------------------+-------+---------+--------------------------------+
-| west  | ``scan_clk``,              | 43    | M4, M6  | south of the U-plane group     |
-|       | ``scan_mode``,             |       |         |                                |
-|       | ``scan_en``, ``scan_in``,  |       |         |                                |
-|       | ``scan_out``               |       |         |                                |
-+-------+----------------------------+-------+---------+--------------------------------+
-| east  | ``eg_`` group and          | 264   | M4, M6  | centred at mid height, beside  |
-|       | ``eg_phase``               |       |         | the egress FIFO                |
-+-------+----------------------------+-------+---------+--------------------------------+
++-------+----------------------------+-------+--------+--------------------------------+
+| Side  | Pins                       | Count | Layer  | Position                       |
++=======+============================+=======+========+================================+
+| north | ``ul_in_data``,            | 291   | M5     | x 3.2 to 32.3, over the        |
+|       | ``ul_in_valid``,           |       |        | pass-through strip             |
+|       | ``ul_clk``, ``ul_rst_n``   |       |        |                                |
++-------+----------------------------+-------+--------+--------------------------------+
+| north | ``rst_n``, ``clk_core``    | 2     | M7     | x about 139.4 and 141.5, above |
+|       |                            |       |        | the clock root                 |
++-------+----------------------------+-------+--------+--------------------------------+
+| south | ``ul_out_data``,           | 289   | M5     | x 4.4 to 32.1, under the strip |
+|       | ``ul_out_valid``           |       |        |                                |
++-------+----------------------------+-------+--------+--------------------------------+
+| west  | ``cp_`` group and          | 89    | M4     | y 110.4 to 118.8               |
+|       | ``cp_phase``               |       |        |                                |
++-------+----------------------------+-------+--------+--------------------------------+
+| west  | ``up_`` group and          | 151   | M4     | y 118.9 to 133.3, level with   |
+|       | ``up_phase``               |       |        | the middle band                |
++-------+----------------------------+-------+--------+--------------------------------+
+| west  | ``scan_clk``,              | 43    | M4     | y 151.5 to 155.5               |
+|       | ``scan_en``, ``scan_in``,  |       |        |                                |
+|       | ``scan_mode``,             |       |        |                                |
+|       | ``scan_out``               |       |        |                                |
++-------+----------------------------+-------+--------+--------------------------------+
+| east  | ``eg_`` group and          | 264   | M4     | y 112.9 to 138.2, beside the   |
+|       | ``eg_phase``               |       |        | egress FIFO                    |
++-------+----------------------------+-------+--------+--------------------------------+
 
-Pins on the north and south edges use the vertical layers and those on the
-west and east edges the horizontal ones. Buses lie in bit order, bit 0 at the
-west end on the north and south edges and at the north end on the west and
-east edges. The chip routes no signal across the block, which uses every
-metal layer. The uplink bus crosses the slice only through the pass-through,
-whose output bit i lies directly below its input bit i.
+Pins on the north and south edges use the vertical layer M5 and those on the
+west and east edges the horizontal layer M4. Buses lie in bit order, bit 0 at
+the west end on the north and south edges and at the south end on the west
+and east edges. The output bit i of the pass-through lies 1.25 um east of its
+input bit i. The pin file of the hand-off views (section 4) gives every pin.
+The chip routes no signal across the block, whose LEF obstructs every metal
+layer.
 
 2 Clocks
 ========
@@ -98,30 +98,55 @@ interface specification, section 12.
 4 Hand-off views
 ================
 
-The Makefile builds the hand-off views from a clean checkout. They are listed
-below.
+``make views`` builds the hand-off views from the final layout into
+``build/bpm/views/``, and runs the flow first where the final database is
+missing or out of date. The views are listed below.
 
-==========  ================================================================
-View        Content
-==========  ================================================================
-GDS         the whole layout, with the cells and macros merged
-LEF         outline, signal pins on M4 to M7, VDD and VSS on the M9 straps,
-            obstruction of M1 to M9 over the block
-Liberty     timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-            0 C), written from the final layout
-netlist     Verilog of the routed block, with the scan chains stitched
-SPEF        parasitics of the final layout, from the kit's one set of RC
-            rules
-SDC, func   clocks, generated clocks, port budgets and exceptions with their
-            reasons, ``scan_mode`` and ``scan_en`` low by case analysis
-SDC, shift  scan_clk on every tree, every port at 2.0 ns, ``scan_mode`` and
-            ``scan_en`` high by case analysis
-pin order   every pin with its side, layer and position
-==========  ================================================================
+==========  ==================  ======================================================
+View        File                Content
+==========  ==================  ======================================================
+GDS         ``bpm.gds``         the whole layout with the standard cells merged, each
+                                SRAM an empty cell because the kit has no layout of it
+LEF         ``bpm.lef``         outline, signal pins, VDD and VSS on the M9 straps,
+                                obstruction of M1 to M9 over the block
+Liberty     ``bpm_ss.lib``      timing at SS (0.63 V, 100 C) from the final layout and
+                                its parasitics
+Liberty     ``bpm_tt.lib``      timing at TT (0.70 V, 25 C)
+Liberty     ``bpm_ff.lib``      timing at FF (0.77 V, 0 C)
+netlist     ``bpm.v``           Verilog of the routed block with the scan chains
+                                stitched, without taps and fill
+SPEF        ``bpm_ss.spef``     parasitics of the final layout for the slow corner
+SPEF        ``bpm_ff.spef``     parasitics of the final layout for the fast corner
+SDC, func   ``bpm_func.sdc``    clocks, generated clocks, port budgets and exceptions
+                                with their reasons, ``scan_mode`` and ``scan_en`` low
+                                by case analysis
+SDC, shift  ``bpm_shift.sdc``   scan_clk on every tree, every port at 2.0 ns,
+                                ``scan_mode`` and ``scan_en`` high by case analysis
+pin order   ``bpm_pins.csv``    every signal pin with its side, layer and position
+==========  ==================  ======================================================
 
-The macro views are typical only and are derated by 10 percent at the other
-corners, so the Liberty arcs through the macros are estimates. The chain count
-and lengths are given with the netlist.
+Each Liberty view is written with its own corner loaded alone, from the
+functional constraints without the port driving cells. Its setup and hold
+checks include the 5 percent OCV derate, and its delays do not. The arcs
+refer to the ``clk_core`` and ``ul_clk`` pins only, so a port on clk_half or
+clk_quarter is timed against clk_core in these views. The chip must give
+those paths the multicycle of their clock, two core periods for the ``up_``
+ports and four for the ``cp_`` and ``eg_`` ports, with hold on the launching
+edge. This follows from the clocking and has not been checked in a chip-level
+run. The scan ports have no arcs, because the views are of the functional
+mode.
+
+The two SPEF files hold the same extraction, because the kit has one set of
+RC rules. The SDC files take their port delays from the mean clock arrival at
+the block's registers through the sign-off command's SDC helper, which must be
+present where they are read. They name register pins inside the block, so
+they serve the netlist with its SPEF and not the Liberty view.
+
+The pin file begins with two comment lines, which name the script and the
+database that wrote it, and a header row. Pins run clockwise from the
+north-west corner, with the centre of each pin shape in um. The macro views
+are typical only and are derated by 10 percent at every corner, so the Liberty
+arcs through the macros are estimates.
 
 5 Power
 =======
