@@ -31,7 +31,7 @@ CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) flow/bpm/clock.tcl \
 ROUTE_INPUTS     := $(BPM_BUILD)/5_cts.odb $(FLOW_COMMON) flow/stages/6_route.tcl
 FINAL_INPUTS     := $(BPM_BUILD)/6_route.odb $(FLOW_COMMON) flow/stages/7_final.tcl
 ECO_INPUTS       := $(BPM_BUILD)/6_final.odb $(FLOW_COMMON) flow/bpm/eco.tcl \
-                    flow/stages/8_eco.tcl constraints/bpm_shift.sdc
+                    flow/stages/8_eco.tcl
 
 define content_stamp
 	@mkdir -p $(@D)

@@ -85,7 +85,7 @@ proc place_gates_at_loads {} {
 }
 
 # Moves the buffer that the port drives to just inside the core under the
-# pin, fixes it there and keeps both of its nets on the trunk layer.
+# pin and fixes it there.
 proc place_trunk_buffer {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -115,9 +115,9 @@ proc place_trunk_buffer {port} {
 # those pins, and the builder gives each macro a short branch of its own.
 # Each macro is then brought nearer 40 ps ahead of the registers that drive
 # its inputs: its pin, or the buffer next to it, is moved onto a net further
-# up its branch, or the pin onto an earlier tree net that passes close by.
-# Each choice is timed, the best is kept, and buffers left without a load
-# go.
+# up its branch, or that buffer onto an earlier tree net that passes within
+# 20 um. Each choice is timed, the best is kept, and buffers left without a
+# load go.
 set macro_clock_pin   clk
 set macro_clock_lead  40.0
 set macro_clock_scene slow
@@ -142,7 +142,7 @@ proc driving_register_arrival {inst} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc macro_clock_lead {inst registers} {
+proc measure_macro_lead {inst registers} {
   estimate_parasitics -placement
   return [expr {$registers - [clock_arrival [get_pins [$inst getName]/$::macro_clock_pin] $::macro_clock_scene]}]
 }
@@ -233,7 +233,7 @@ proc lead_macro_clocks {} {
     foreach {iterm net} $trials {
       set before [$iterm getNet]
       move_iterm $iterm $net
-      set lead [macro_clock_lead $inst $registers]
+      set lead [measure_macro_lead $inst $registers]
       move_iterm $iterm $before
       if {$best eq "" || abs($lead - $::macro_clock_lead) < abs($best_lead - $::macro_clock_lead)} {
         set best [list $iterm $net]

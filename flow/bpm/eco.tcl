@@ -17,9 +17,8 @@
 # port buffers cover both today.
 #
 # The flow extracts its own wires. Sign-off's SPEF (one for each of its
-# corners, folder in ECO_PARASITICS) can be read in their place, but its
-# port nets did not match this database's pins (STA-1647), and the hold
-# it then showed was 30 ps off sign-off's own.
+# corners, folder in ECO_PARASITICS) can be read in their place; it must
+# come from a sign-off run of this same 6_final.
 set eco_spef_corners {slow SS fast FF}
 
 proc read_eco_parasitics {spef} {
