@@ -24,12 +24,12 @@ RTL_FILES ?= rtl/bpm_pkg.sv \
 # ============================================================================
 # The RTL instantiates LVT cells. The kit's RVT models behave the same, so
 # they are copied into the build folder with the suffix renamed.
-CELL_SOURCE ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_DIR    := $(BENCH_DIR)/cells
-CELL_MODELS := $(patsubst $(CELL_SOURCE)/%.v,$(CELL_DIR)/%.v, \
-                 $(wildcard $(CELL_SOURCE)/asap7sc7p5t_*_RVT_*.v))
+BENCH_CELL_SOURCE ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELL_DIR    := $(BENCH_DIR)/cells
+BENCH_CELL_MODELS := $(patsubst $(BENCH_CELL_SOURCE)/%.v,$(BENCH_CELL_DIR)/%.v, \
+                       $(wildcard $(BENCH_CELL_SOURCE)/asap7sc7p5t_*_RVT_*.v))
 
-$(CELL_DIR)/%.v: $(CELL_SOURCE)/%.v
+$(BENCH_CELL_DIR)/%.v: $(BENCH_CELL_SOURCE)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
@@ -38,12 +38,12 @@ $(CELL_DIR)/%.v: $(CELL_SOURCE)/%.v
 # ============================================================================
 BENCH_EXE := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-$(BENCH_EXE): $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(CELL_MODELS)
-	@if [ -z "$(CELL_MODELS)" ]; then echo "no RVT cell models in $(CELL_SOURCE)"; exit 1; fi
+$(BENCH_EXE): $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELL_MODELS)
+	@if [ -z "$(BENCH_CELL_MODELS)" ]; then echo "no RVT cell models in $(BENCH_CELL_SOURCE)"; exit 1; fi
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) +incdir+tb \
-	  -Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES) \
+	  -Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_CELL_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # ============================================================================
@@ -110,7 +110,7 @@ fault_weights_run      := beams
 bench-selftest: $(SELFTEST_FAULTS:%=$(SELFTEST_DIR)/%.result)
 	@cat $^
 
-$(SELFTEST_DIR)/%.result: $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(CELL_MODELS)
+$(SELFTEST_DIR)/%.result: $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELL_MODELS)
 	@rm -rf $(SELFTEST_DIR)/$* && mkdir -p $(SELFTEST_DIR)/$*/tb $(SELFTEST_DIR)/$*/model
 	@cp tb/*.sv tb/*.svh $(SELFTEST_DIR)/$*/tb/ && cp model/bpm_model_pkg.sv $(SELFTEST_DIR)/$*/model/
 	@sed -i '$(fault_$*_sed)' $(SELFTEST_DIR)/$*/$(fault_$*_file)
@@ -118,7 +118,7 @@ $(SELFTEST_DIR)/%.result: $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(CELL_MO
 	  echo "fault $* not applied"; exit 1; fi
 	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 \
 	  --top-module $(BENCH_TOP) +incdir+$(SELFTEST_DIR)/$*/tb -Mdir $(SELFTEST_DIR)/$*/obj \
-	  $(RTL_FILES) $(CELL_MODELS) $(SELFTEST_DIR)/$*/model/bpm_model_pkg.sv \
+	  $(RTL_FILES) $(BENCH_CELL_MODELS) $(SELFTEST_DIR)/$*/model/bpm_model_pkg.sv \
 	  $(SELFTEST_DIR)/$*/tb/bpm_tb.sv > $(SELFTEST_DIR)/$*/build.log 2>&1
 	@$(SELFTEST_DIR)/$*/obj/V$(BENCH_TOP) +test=$(fault_$*_run) +period_ns=$(BENCH_PERIOD) \
 	  > $(SELFTEST_DIR)/$*/run.log 2>&1 || true
@@ -128,3 +128,54 @@ $(SELFTEST_DIR)/%.result: $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(CELL_MO
 	else \
 	  echo "missed  $* ($(fault_$*_run) passed)"; exit 1; \
 	fi
+
+# ============================================================================
+# Word load phase
+# ============================================================================
+# The core word register may load only on a clk_half edge, which the
+# multicycle path from the half capture register relies on. Without the
+# half_phase term of word_ready, or with half_phase tied low, the ports change
+# only in timing that the interface leaves free, and the mutant run strips
+# the assertion that sees it. Each fault below is made in a copy of the RTL,
+# and the backpressure run in the four-state simulator with assertions must
+# then fail on that assertion, while the unchanged RTL passes.
+ifndef simulate
+include tools/tools.mk
+endif
+
+PHASE_DIR     := $(BENCH_DIR)/mutant-phase
+PHASE_RUN     := +test=backpressure +period_ns=$(BENCH_PERIOD)
+PHASE_FAULTS  := guard tie
+PHASE_TARGETS := $(PHASE_FAULTS:%=mutant-phase-%)
+
+phase_guard_file := bpm_sweep.sv
+phase_guard_sed  ?= s/capture_toggle != loaded_toggle \&\& !half_phase;/capture_toggle != loaded_toggle;/
+phase_tie_file   := bpm_clocks.sv
+phase_tie_sed    ?= s/half_phase <= half_next;/half_phase <= 0;/
+
+.PHONY: mutant-phase mutant-phase-plain $(PHASE_TARGETS)
+mutant-phase: $(PHASE_TARGETS)
+
+mutant-phase-plain: $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELL_MODELS)
+	@mkdir -p $(PHASE_DIR)
+	@printf '%s\n' +incdir+tb $(RTL_FILES) $(BENCH_CELL_MODELS) $(BENCH_FILES) > $(PHASE_DIR)/plain.f
+	@$(call simulate,$(PHASE_DIR)/plain.f,$(BENCH_TOP),$(PHASE_DIR)/plain.log,$(PHASE_RUN))
+	@grep -q '^BENCH PASS' $(PHASE_DIR)/plain.log || \
+	  (echo "mutant-phase: unchanged RTL did not pass"; exit 1)
+	@echo "mutant-phase: unchanged RTL passes with assertions"
+
+$(PHASE_TARGETS): mutant-phase-%: mutant-phase-plain
+	@rm -rf $(PHASE_DIR)/$* && mkdir -p $(PHASE_DIR)/$*/rtl/models
+	@cp rtl/*.sv $(PHASE_DIR)/$*/rtl/ && cp rtl/models/*.sv $(PHASE_DIR)/$*/rtl/models/
+	@sed -i '$(phase_$*_sed)' $(PHASE_DIR)/$*/rtl/$(phase_$*_file)
+	@if cmp -s rtl/$(phase_$*_file) $(PHASE_DIR)/$*/rtl/$(phase_$*_file); then \
+	  echo "mutant-phase: fault $* not applied"; exit 1; fi
+	@printf '%s\n' +incdir+tb $(patsubst rtl/%,$(PHASE_DIR)/$*/rtl/%,$(RTL_FILES)) \
+	  $(BENCH_CELL_MODELS) $(BENCH_FILES) > $(PHASE_DIR)/$*/files.f
+	@if ( $(call simulate,$(PHASE_DIR)/$*/files.f,$(BENCH_TOP),$(PHASE_DIR)/$*/run.log,$(PHASE_RUN)) ) \
+	  > /dev/null; then echo "mutant-phase: fault $* passed"; exit 1; fi
+	@line=$$(grep -n 'assert property (word_load_phase)' $(PHASE_DIR)/$*/rtl/bpm_sweep.sv | cut -d: -f1); \
+	  count=$$(grep -c "bpm_sweep.sv:$$line:" $(PHASE_DIR)/$*/run.log); \
+	  if [ -z "$$line" ] || [ "$$count" -eq 0 ]; then \
+	    echo "mutant-phase: fault $* failed, but not on the word load assertion"; exit 1; fi; \
+	  echo "mutant-phase: fault $* caught, $$count failures of bpm_sweep.sv:$$line"
