@@ -70,6 +70,7 @@ signoff: eco views
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) mutant-phase || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -79,4 +80,4 @@ signoff: eco views
 .PHONY: all ci
 all: eco views check-floorplan
 
-ci: signoff-source place equiv-placed early check-floorplan check-floorplan-fault
+ci: signoff-source mutant-phase place equiv-placed early check-floorplan check-floorplan-fault

@@ -401,6 +401,10 @@ below, or that the order is free.
 |                                | - expected) mod 16 is 8 or more. Before the first strobe   |
 |                                | after a reset no record is dropped for its symbol.         |
 +--------------------------------+------------------------------------------------------------+
+| records taken before the first | When a sweep starts, every slot whose symbol lies behind   |
+| strobe for a symbol that is    | the swept one ((symbol - swept) mod 16 of 8 or more) is    |
+| never swept                    | freed, so the next symbol's records are taken at once.     |
++--------------------------------+------------------------------------------------------------+
 | section record in the first 4  | Order free. It is dropped with error bit 1, or it is       |
 | clk_quarter cycles after its   | stored and used for the PRBs from PRB 2 on.                |
 | symbol's strobe                |                                                            |

@@ -626,20 +626,34 @@ static IR drop per rail            3 % (21 mV)        7 + 7 + 7 mV
 13 Implementation status
 ========================
 
-The figures below are entered as the implementation reaches them. Each names
-the run that made it.
+The figures below were measured on the implementation. Each names the run
+that made it (records in ``runs/``).
 
-=================================  =========================  ==============
-Item                               Value                      Run
-=================================  =========================  ==============
-cells at first synthesis           not yet run
-placed cells at first placement    not yet run
-``LANES``                          4, planned, until counted
-die size                           285 x 238 um, planned
-scan chains and their split        20, planned
-strobe to first word               not yet run                workload
-symbol egress, first to last word  not yet run                workload
-standard-cell power and current    not yet run
-Murphi models, findings and cuts   pass, four findings        ``make model``
+=================================  ==============================  ==================
+Item                               Value                           Run
+=================================  ==============================  ==================
+instances at first synthesis       58,927 (58,917 cells, 10        first synthesis
+                                   macros)
+placed instances, first placement  62,752 without taps or fill     first placement
+instances after the ECO stage      67,645 without taps or fill     sign-off run 2
+``LANES``                          4                               first placement
+die size                           282.96 x 237.60 um              sign-off run 2
+scan chains and their split        20 chains of 743 to 869         first placement
+                                   flip-flops, one domain each
+strobe to first word               8 clk_quarter cycles            workload
+symbol egress, first to last word  6,551 clk_quarter cycles        workload
+Murphi models, findings and cuts   pass, four findings (6.1)       ``make model``
 RTL freeze                         not declared
-=================================  =========================  ==============
+=================================  ==============================  ==================
+
+The placed count is 21 percent over the estimate of 52,000 instances, like for
+like (placed instances without fill, tap or decap). The excess does not come
+from the combiner, which holds 9,869 cells against the 12,000 estimated. Two
+effects of the cell library account for most of it. ASAP7's scan flip-flops
+have only an inverted output, and register polarity is kept for equivalence,
+so about 13,500 inverters follow the 16,328 flip-flops. No clock gates are
+inferred, so every register that loads on an enable has a multiplexer, about
+11,700 cells. At three lanes the combiner would lose about 2,500 cells, which
+would still leave the count 16 percent over and would stretch the sweep to
+8,736 quarter cycles against the limit of 6,552. ``LANES`` therefore stays at
+4, and the estimate is corrected to about 63,000 placed instances.

@@ -79,3 +79,13 @@ reason = "asynchronous pass-through reset from outside the block, taken by a two
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Goals of the frozen RTL
+# ============================================================================
+# The outline that the frozen RTL gives at 53 percent starting utilization
+# and 1.2:1 (282.96 x 237.60 um).
+
+[[goal]]
+figure = "die_area_um2"
+max    = 67232

@@ -1,0 +1,14 @@
+run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
+001,a9d6273,synthesis,-51.9,,,,,58927,33970.4,first synthesis; estimate of the synthesis tool
+002,9652efd,place,-4.1,-5.9,,0,,62752,10496.3,first placement; no repair
+003,9652efd + flow work tree,place (early check),-4.1,-5.9,,0,,62796,10496.3,scan chain ends gated by scan_en; early check SIGNOFF PARTIAL
+004a,9652efd + flow work tree,cts (macros detached and hung),,,,,,75164,11762.9,macro leads -148 to 35 ps; 12064 hold buffers; dropped
+004b,9652efd + flow work tree,cts (pin latency as skew),33.9,0,5.1,,,68181,11077.8,leads 34 to 43 ps; router's own option; dropped
+004c,9652efd + flow work tree,cts (own branch),67.2,0,6.2,,,67156,11019.8,leads 5 to 37 ps; skew 19.8 ps at SS
+005,9652efd + flow work tree,final (flow extraction),79.4,0,2.9,0,0,69777,11253.0,no port buffers
+005s,9652efd + flow work tree,final (sign-off partial),88.6,,-24.5,,0,69777,11253,FAIL electrical port_buffers and hold/shift
+006,9652efd + flow work tree,final (whole sign-off),88.6,,-24.5,0,169,69777,11253,SIGNOFF FAIL: rtl drc slack electrical record
+007,9652efd + flow work tree,final (flow extraction),69.1,0,2.7,0,0,69447,11219.7,buffer_ports after stitching
+007s,9652efd + flow work tree,final (sign-off partial),78.0,,0.4,,0,69447,11220,SIGNOFF PARTIAL: slack electrical clocks routing placement pass
+007b,4041a7b,final (flow extraction; power grid changed),57.0,0,3.7,0,0,68912,11163.3,rebuild of 07:01 that build/bpm holds now; not run through sign-off here
+008,4041a7b,eco (flow extraction),56.1,0,8.9,,0,70955,11322.0,hold margin round on 6_final of 007b; not signed off
