@@ -109,3 +109,48 @@ of 33 core cycles, the grid clear before the first sweep, the 8-word egress
 FIFO against a credit loop of about four words, the outline of about
 285 x 238 um at 53 percent, the 20 um pin channels against the 523 M4 pins of
 each macro, and the 291 north pins in the 30 um pass-through strip.
+
+Results
+=======
+
+The table gives the result of each covering test or run on the implementation.
+Layout figures come from the layout of sign-off run 9 (``runs/``), which passed
+the whole sign-off.
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+R1     The divider edge simulation passes on the RTL, the synthesized netlist and
+       the final netlist (28 resets, 896 edges, no miss). Sign-off timing holds
+       the budgets of ``up_``, ``cp_``, ``eg_``, the phase outputs and ``rst_n``.
+R2     clk_core paths are timed from the first placement on (worst slack -4.1 ps
+       at placement, +94.8 ps at sign-off); no register is unclocked.
+R3     Both Murphi models pass, and the planted faults "lateness at entry" and
+       "forward entry kept over the clear" are caught. The merge run passes.
+R4     Both models pass, and the fault "no symbol number with the pointer" is
+       caught. The holdoff run passes.
+R5     The beams run passes: the swept symbol keeps its weights.
+R6     The sections run passes with one section ID on all four layers.
+R7     58,927 instances at first synthesis, 62,752 placed, against 52,000.
+       ``LANES`` stays at 4 (specification, section 13).
+R8     Insertion 298.5 ps for clk_core and 238.7 ps for ul_clk at SS; SLVT share
+       3.3 percent of instances.
+R9     Hold met at FF in both modes (+7.7 ps). After the tree the SRAM clock
+       pins lead their registers by 9 to 31 ps, except layer 1, whose two macros
+       trail by 1.6 ps, against the planned 40 ps lead; the hold repair covers
+       the difference. The placed count is 21 percent over the estimate, which
+       the specification corrects.
+R10    Skew at the crossing registers 22.5 ps (clk_core to clk_quarter) and
+       17.7 ps (clk_core to clk_half) at SS.
+R11    The resets and reset_min runs pass, with the check that ready and valid
+       change only on their own clock edges.
+S1     The beams run passes with a weight update for a later symbol while an
+       earlier waiting symbol uses the beam.
+S2     The holdoff and resets runs pass with the symbol number given at the
+       strobe and beats held after reset until the first strobe.
+S3     The holdoff run passes with beats of an earlier symbol dropped and counted.
+S4     The sections run passes: a beat before its record is held, then written,
+       and dropped once its symbol is strobed first.
+S5     The overrun run passes: the sweep finishes, the next starts at once and
+       error bit 0 is set.
+=====  ==========================================================================

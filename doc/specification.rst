@@ -635,15 +635,15 @@ Item                               Value                           Run
 instances at first synthesis       58,927 (58,917 cells, 10        first synthesis
                                    macros)
 placed instances, first placement  62,752 without taps or fill     first placement
-instances after the ECO stage      67,645 without taps or fill     sign-off run 2
+instances after the ECO stage      67,645 without taps or fill     sign-off run 9
 ``LANES``                          4                               first placement
-die size                           282.96 x 237.60 um              sign-off run 2
+die size                           282.96 x 237.60 um              sign-off run 9
 scan chains and their split        20 chains of 743 to 869         first placement
                                    flip-flops, one domain each
 strobe to first word               8 clk_quarter cycles            workload
 symbol egress, first to last word  6,551 clk_quarter cycles        workload
 Murphi models, findings and cuts   pass, four findings (6.1)       ``make model``
-RTL freeze                         not declared
+RTL freeze                         declared at commit 3e318ad      sign-off run 9
 =================================  ==============================  ==================
 
 The placed count is 21 percent over the estimate of 52,000 instances, like for
@@ -657,3 +657,9 @@ inferred, so every register that loads on an enable has a multiplexer, about
 would still leave the count 16 percent over and would stretch the sweep to
 8,736 quarter cycles against the limit of 6,552. ``LANES`` therefore stays at
 4, and the estimate is corrected to about 63,000 placed instances.
+
+The RTL is frozen at commit 3e318ad, the RTL of the first layout that passed
+the whole sign-off. At 53 percent starting utilization and 1.2:1 it gives an
+outline of 282.96 x 237.60 um (67,231 um2), which the sign-off configuration
+holds as a goal. A later change of the RTL needs a reason from a report, a
+review or a failing test.
