@@ -134,7 +134,8 @@ R6     The sections run passes with one section ID on all four layers.
 R7     58,927 instances at first synthesis, 62,752 placed, against 52,000.
        ``LANES`` stays at 4 (specification, section 13).
 R8     Insertion 298.5 ps for clk_core and 238.7 ps for ul_clk at SS; SLVT share
-       3.3 percent of instances.
+       3.3 percent of instances. The clk_core pin is on the north edge above the
+       root, but its trunk is left to the router rather than held on M7.
 R9     Hold met at FF in both modes (+7.7 ps). After the tree the SRAM clock
        pins lead their registers by 9 to 31 ps, except layer 1, whose two macros
        trail by 1.6 ps, against the planned 40 ps lead; the hold repair covers

@@ -152,11 +152,13 @@ arcs through the macros are estimates.
 =======
 
 The block has one supply pair, VDD and VSS, at 0.70 V nominal, with no power
-domains. The supply pins are the M9 straps, about 1.6 um wide at a 20 um
-pitch, and the grid of the chip must join every strap. The ten macros take
-35 mW (50 mA) at full activity, and the standard-cell power comes from the
-power check on the workload run. Static IR drop inside the block is at most 3
-percent (21 mV) on each rail, measured from its M9 pins. The drop in the chip
+domains. The supply pins are the M9 straps, 1.6 um wide, with the straps of
+one net 21.6 um apart, and the grid of the chip must join every strap. The ten
+macros take 35 mW (50 mA) at full activity, and the whole block takes 72.5 mW
+on the workload run (about 104 mA). Static IR drop inside the block is at
+most 3 percent (21 mV) on each rail, measured from its M9 pins, and was 10.2
+mV (1.46 percent) in the signed-off layout, an estimate because the SRAM views
+are typical only. The drop in the chip
 grid up to those pins adds to it, so it must come out of the share of the
 drop limit that the chip keeps for its own levels.
 

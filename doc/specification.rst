@@ -508,19 +508,24 @@ channel to the core word register.
 
 The fakeram pins lie on M4 along one short edge, with the read data in the
 lower 37 um and the clock at the top. The macro orientations are listed below.
-They turn every pin edge to its channel and the read data pins to the middle
-band.
+They turn every pin edge to its channel.
 
 ==============================  ===========  =========================
 Macros                          Orientation  Pin edge
 ==============================  ===========  =========================
 L0a, L1a (north row, bank a)    MY           east, to the channel
 L0b, L1b (north row, bank b)    R0           west, to the channel
-L2a, L3a (south row, bank a)    R180         east, to the channel
-L2b, L3b (south row, bank b)    MX           west, to the channel
-weight store 0                  R0           west, to the weight cache
-weight store 1                  MX           west, to the weight cache
+L2a, L3a (south row, bank a)    MY           east, to the channel
+L2b, L3b (south row, bank b)    R0           west, to the channel
+weight store 0 and 1            R0           west, to the weight cache
 ==============================  ===========  =========================
+
+The south row keeps the orientations of the north row, so its read-data pins
+lie at the bottom of the row, about 47 um further from the middle band than
+those of the north row. The half capture registers of layers 2 and 3 sit in
+their channels beside those pins, and the longer run to the core word
+register falls on the multicycle path, which has 309 ps of setup slack at SS
+in the signed-off layout.
 
 The pass-through stays outside the macro field and crosses only the ingress
 buses. Signals route on M1 to M7. Long horizontal buses use M4 and M6,
@@ -532,29 +537,32 @@ Broomedge-BPM integration notes, section 1.
 =============
 
 The block has one supply pair, VDD and VSS, at 0.70 V nominal. The grid layers
-are listed below with their starting widths and pitches, which the power-grid
-script sets and the sign-off IR check judges.
+are listed below as the power-grid script builds them. Each strap pair holds
+one VDD and one VSS strap.
 
-=====  ==========  ==================  ==================================================================
-Layer  Direction   Width / pitch (um)  Use
-=====  ==========  ==================  ==================================================================
-M1     vertical    0.018 / 0.54        rails along every row
-M2     horizontal  0.018 / 0.54        rails along every row
-M5     vertical    0.12 / 2.16         straps over cells, and over every macro joining its M4 supply pins
-M6     horizontal  0.288 / 4.32        straps over cells
-M8     horizontal  1.6 / 20            mesh
-M9     vertical    1.6 / 20            mesh and block supply pins
-=====  ==========  ==================  ==================================================================
+=====  ==========  ===================  ==================================================
+Layer  Direction   Width / pitch (um)   Use
+=====  ==========  ===================  ==================================================
+M1     horizontal  0.018 / 0.54         rails along every row
+M2     horizontal  0.018 / 0.54         rails along every row, over the M1 rails
+M5     vertical    0.12 / 10.8          straps over cells, and over every macro joining
+                                        its M4 supply pins
+M6     horizontal  0.288 / 10.8         straps tying the M5 straps across
+M7     vertical    0.544 / 21.6         straps carrying the mesh
+M8     horizontal  1.6 / 21.6           mesh
+M9     vertical    1.6 / 21.6           mesh and block supply pins
+=====  ==========  ===================  ==================================================
 
-Via stacks join the M6 straps to the M8 mesh through M7, where the M7 signal
-tracks leave room. The grid is fed over the M9 straps, which are the block's
-supply pins. At full activity the grid macros take 4.0 mW each and the weight
-macros 1.5 mW each, 35 mW in all, which is 50 mA at 0.70 V. A grid macro draws
-5.7 mA through its M4 pins and a weight macro 2.1 mA. The standard cells'
-current comes from the power check on the workload run and is entered in
-section 13. The limit of 3 percent is 21 mV on each rail. It is shared out as
-about 7 mV in the M8 and M9 mesh, 7 mV in the via stacks and straps, and 7 mV
-in the rails.
+The rails climb by stacked vias to the M5 straps, M6 joins M5, M7 joins M6,
+and M8 joins M7. A stack from M5 straight to M8 was tried first and broke the
+M6 width and V7 enclosure rules, because its landing pads were as tall as an
+M8 strap. The grid is fed over the M9 straps, which are the block's supply
+pins. At full activity the grid macros take 4.0 mW each and the weight macros
+1.5 mW each, 35 mW in all. The workload run of the sign-off gives 72.5 mW for
+the whole block, about 104 mA at 0.70 V. The limit of 3 percent is 21 mV on
+each rail, and the sign-off IR check measured 10.2 mV (1.46 percent) with the
+macros' stated power (sign-off run 9). This figure rests on typical-only SRAM
+views and is an estimate.
 
 12 Budgets
 ==========
