@@ -384,6 +384,7 @@ proc connect_chain {index run enable_net} {
   set input_port scan_in\[$index\]
   set output_port scan_out\[$index\]
   set previous [scan_gate scan_in_gate_$index [port_net $input_port] $enable_net $input_port]
+  set previous [scan_hold scan_in_hold_$index $previous $input_port]
   foreach flop $run {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -414,6 +415,24 @@ proc scan_gate {name data enable port} {
   [$gate findITerm Y] connect $output
   $gate setLocation {*}[port_location $port]
   $gate setPlacementStatus PLACED
+  return $output
+}
+
+# A hold cell of one net, next to its port, kept out of repair; returns its
+# output net.
+proc scan_hold {name data port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_hold_cell]
+  if {$master eq "NULL"} {
+    error "scan: no cell $::scan_hold_cell"
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  [$cell findITerm A] connect $data
+  set output [odb::dbNet_create $block ${name}_output]
+  [$cell findITerm Y] connect $output
+  $cell setLocation {*}[port_location $port]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
   return $output
 }
 
