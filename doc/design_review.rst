@@ -114,8 +114,8 @@ Results
 =======
 
 The table gives the result of each covering test or run on the implementation.
-Layout figures come from the layout of sign-off run 9 (``runs/``), which passed
-the whole sign-off.
+Layout figures come from the clean rebuild of sign-off run 11 (``runs/``),
+which passed the whole sign-off.
 
 =====  ==========================================================================
 ID     Result
@@ -124,7 +124,7 @@ R1     The divider edge simulation passes on the RTL, the synthesized netlist an
        the final netlist (28 resets, 896 edges, no miss). Sign-off timing holds
        the budgets of ``up_``, ``cp_``, ``eg_``, the phase outputs and ``rst_n``.
 R2     clk_core paths are timed from the first placement on (worst slack -4.1 ps
-       at placement, +94.8 ps at sign-off); no register is unclocked.
+       at placement, +106.8 ps at sign-off); no register is unclocked.
 R3     Both Murphi models pass, and the planted faults "lateness at entry" and
        "forward entry kept over the clear" are caught. The merge run passes.
 R4     Both models pass, and the fault "no symbol number with the pointer" is
@@ -133,16 +133,16 @@ R5     The beams run passes: the swept symbol keeps its weights.
 R6     The sections run passes with one section ID on all four layers.
 R7     58,927 instances at first synthesis, 62,752 placed, against 52,000.
        ``LANES`` stays at 4 (specification, section 13).
-R8     Insertion 298.5 ps for clk_core and 238.7 ps for ul_clk at SS; SLVT share
-       3.3 percent of instances. The clk_core pin is on the north edge above the
+R8     Insertion 301.1 ps for clk_core and 236.7 ps for ul_clk at SS; SLVT share
+       3.6 percent of instances. The clk_core pin is on the north edge above the
        root, but its trunk is left to the router rather than held on M7.
-R9     Hold met at FF in both modes (+7.7 ps). After the tree the SRAM clock
-       pins lead their registers by 9 to 31 ps, except layer 1, whose two macros
-       trail by 1.6 ps, against the planned 40 ps lead; the hold repair covers
-       the difference. The placed count is 21 percent over the estimate, which
-       the specification corrects.
-R10    Skew at the crossing registers 22.5 ps (clk_core to clk_quarter) and
-       17.7 ps (clk_core to clk_half) at SS.
+R9     Hold met at FF in both modes (+7.5 ps). After the tree the SRAM clock
+       pins lead their registers by up to 42 ps, and two trail by up to 8.6 ps,
+       against the planned 40 ps lead; the hold repair covers the difference.
+       The placed count is 21 percent over the estimate, which the
+       specification corrects.
+R10    Skew at the crossing registers 15.1 ps (clk_core to clk_half) and
+       13.9 ps (clk_core to clk_quarter) at SS.
 R11    The resets and reset_min runs pass, with the check that ready and valid
        change only on their own clock edges.
 S1     The beams run passes with a weight update for a later symbol while an

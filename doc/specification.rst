@@ -524,8 +524,8 @@ The south row keeps the orientations of the north row, so its read-data pins
 lie at the bottom of the row, about 47 um further from the middle band than
 those of the north row. The half capture registers of layers 2 and 3 sit in
 their channels beside those pins, and the longer run to the core word
-register falls on the multicycle path, which has 309 ps of setup slack at SS
-in the signed-off layout.
+register falls on the multicycle path, which had 309 ps of setup slack at SS
+in the layout of sign-off run 9.
 
 The pass-through stays outside the macro field and crosses only the ingress
 buses. Signals route on M1 to M7. Long horizontal buses use M4 and M6,
@@ -561,7 +561,7 @@ pins. At full activity the grid macros take 4.0 mW each and the weight macros
 1.5 mW each, 35 mW in all. The workload run of the sign-off gives 72.5 mW for
 the whole block, about 104 mA at 0.70 V. The limit of 3 percent is 21 mV on
 each rail, and the sign-off IR check measured 10.2 mV (1.46 percent) with the
-macros' stated power (sign-off run 9). This figure rests on typical-only SRAM
+macros' stated power (sign-off run 9; 9.9 mV in run 11). This figure rests on typical-only SRAM
 views and is an estimate.
 
 12 Budgets
@@ -643,9 +643,9 @@ Item                               Value                           Run
 instances at first synthesis       58,927 (58,917 cells, 10        first synthesis
                                    macros)
 placed instances, first placement  62,752 without taps or fill     first placement
-instances after the ECO stage      67,645 without taps or fill     sign-off run 9
+instances after the ECO stage      69,840 without taps or fill     sign-off run 11
 ``LANES``                          4                               first placement
-die size                           282.96 x 237.60 um              sign-off run 9
+die size                           282.96 x 237.60 um              sign-off run 11
 scan chains and their split        20 chains of 743 to 869         first placement
                                    flip-flops, one domain each
 strobe to first word               8 clk_quarter cycles            workload

@@ -13,30 +13,30 @@ every outcome at them are in `doc/interface.rst`.
 
 ## Targets and results
 
-The whole sign-off run of the layout built from commit 4041a7b
-(RTL frozen at 3e318ad) gave **SIGNOFF PASS**, 28 checks passed and five not
-applicable (`runs/009_second_signoff.rst`). The figures below come from that
-run and from the project's own checks on the same layout (`make checks`).
+`make signoff` on a clean clone of commit 7f76b6b (RTL frozen at 3e318ad)
+rebuilt every stage to GDS and gave **SIGNOFF PASS**, 29 checks passed and
+five not applicable, and all the project's own checks passed
+(`runs/011_release_signoff.rst`). The figures below come from that run.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +94.8 ps | sign-off `slack` |
-| hold, both modes, SS and FF | >= 0 | +7.7 ps | sign-off `slack` |
-| clock skew in each domain (SS) | <= 80 ps | 42.9 ps (clk_half, macros included) | `check-clocks` |
-| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 22.5 ps | `check-clocks` |
-| insertion clk_core / ul_clk (SS) | <= 350 ps | 298.5 / 238.7 ps | `check-clocks` |
-| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 303.9 / 310.4 ps | `check-clocks` |
-| SLVT share of instances | <= 35% | 3.3% | `check-slvt` |
-| static IR drop per rail | <= 3% | 1.46% (estimate, see below) | sign-off `ir` |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +106.8 ps | sign-off `slack` |
+| hold, both modes, SS and FF | >= 0 | +7.5 ps | sign-off `slack` |
+| clock skew in each domain (SS) | <= 80 ps | 53.5 ps (clk_half, macros included) | `check-clocks` |
+| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 15.1 ps | `check-clocks` |
+| insertion clk_core / ul_clk (SS) | <= 350 ps | 301.1 / 236.7 ps | `check-clocks` |
+| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 303.2 / 309.0 ps | `check-clocks` |
+| SLVT share of instances | <= 35% | 3.6% | `check-slvt` |
+| static IR drop per rail | <= 3% | 1.41% (estimate, see below) | sign-off `ir` |
 | strobe to first egress word | <= 12 clk_quarter cycles | 8 | bench `workload` |
 | symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | bench `workload` |
 | back-to-back workload symbols | >= 3 | 5 | bench `workload` |
 | DRC (kit deck, rules beyond a stock block) | 0 | 0 | sign-off `drc` |
-| LVS, routing, antennas | clean | clean | sign-off `lvs`, `routing` |
+| LVS, routing | clean | clean | sign-off `lvs`, `routing` |
 | synthesized cells | <= 1.5 x 104,000 | 57,424 | sign-off `size` |
 | die area of the frozen RTL | <= 67,232 um2 | 67,231 um2 | sign-off `goals` |
 
-Power on the workload is 72.5 mW, of which 49.7 mW is the macros' stated
+Power on the workload is 72.7 mW, of which 49.7 mW is the macros' stated
 power. The SRAM views are typical only, so paths through the macros, their
 power and the IR drop are estimates.
 
@@ -52,8 +52,9 @@ whole sign-off and the project's own checks.
 Open, and listed in the documents:
 
 - The placed count, 62,715 instances, is 21% over the estimate of 52,000
-  (specification, section 13). `LANES` stays at 4.
-- The hold margin at FF is small (+7.7 ps).
+  (specification, section 13). `LANES` stays at 4, and the final layout
+  holds 69,840 instances without taps or fill.
+- The hold margin at FF is small (+7.5 ps).
 - The DRC deck runs on a sample of the die's windows, as the sign-off command
   does for a die of this size.
 - The hand-off Liberty views time the divided-clock ports against clk_core
