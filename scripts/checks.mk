@@ -163,6 +163,125 @@ check-scan-fault: $(CELL_MODELS) $(CHECK_CASES) scripts/scan_chains.tcl
 	@echo "fault: the flip-flop without scan enable was caught"
 
 # ============================================================================
+# Clocks in shift mode
+# ============================================================================
+# The RTL runs once four-state with resets and from random start states
+# without one, and the netlist is shifted through the core enable register,
+# four-state and from a random start state.
+
+SHIFT_NETLIST ?= $(SCAN_NETLIST)
+SHIFT_STARTS  ?= 1 2 3 4 5 6 7 8
+SHIFT_WORDS   := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+SHIFT_CASES   := tests/cases/shift_clocks_tb.sv tests/cases/shift_clocks_scan_tb.sv
+
+shift_figures = $(foreach figure,$(2),shift_clocks_$(1)_$(figure))
+
+# $(call shift_reset_run,LABEL,LIST) releases rst_n in shift mode.
+shift_reset_run = $(call check_sim,shift_clocks_$(1),$(2),shift_clocks_tb, \
+                    +label=$(1) +trial=reset $(SHIFT_WORDS),$(call shift_figures,$(1),edges misses))
+
+# $(call shift_start_run,LABEL,LIST,START) starts from a random state.
+shift_start_run = rm -f $(CHECK_DIR)/shift_clocks_$(1).log; \
+                  $(call simulate_random,$(2),shift_clocks_tb,$(CHECK_DIR)/shift_clocks_$(1).log, \
+                    +label=$(1) +trial=start $(SHIFT_WORDS),$(3)); \
+                  scripts/check_log.sh $(CHECK_DIR)/shift_clocks_$(1).log $$? \
+                    $(call shift_figures,$(1),core_enable_start edges misses)
+
+# $(call shift_scan_run,LABEL,NETLIST) traces the chains of a netlist and
+# shifts them four-state and from a random start state.
+shift_scan_figures = $(call shift_figures,$(1),shifts enable_cleared bits_checked mismatches unknown_reads)
+shift_scan_run = mkdir -p $(CHECK_DIR) && tclsh scripts/scan_chains.tcl $(2) $(SCAN_CHAINS) \
+                   $(CHECK_DIR)/shift_clocks_$(1).chains > $(CHECK_DIR)/shift_clocks_$(1)_chains.log 2>&1; \
+                 scripts/check_log.sh $(CHECK_DIR)/shift_clocks_$(1)_chains.log $$? scan_chains \
+                 && $(call check_list,$(CHECK_DIR)/shift_clocks_$(1).f,$(call netlist_of,$(2)), \
+                      tests/cases/shift_clocks_scan_tb.sv) \
+                 && { scan_status=0; \
+                      { $(call check_sim,shift_clocks_$(1),$(CHECK_DIR)/shift_clocks_$(1).f,shift_clocks_scan_tb, \
+                          +label=$(1) +chains=$(CHECK_DIR)/shift_clocks_$(1).chains $(SHIFT_WORDS), \
+                          $(call shift_scan_figures,$(1))); } || scan_status=1; \
+                      rm -f $(CHECK_DIR)/shift_clocks_$(1)_start.log; \
+                      $(call simulate_random,$(CHECK_DIR)/shift_clocks_$(1).f,shift_clocks_scan_tb, \
+                        $(CHECK_DIR)/shift_clocks_$(1)_start.log, \
+                        +label=$(1)_start +chains=$(CHECK_DIR)/shift_clocks_$(1).chains $(SHIFT_WORDS),1); \
+                      scripts/check_log.sh $(CHECK_DIR)/shift_clocks_$(1)_start.log $$? \
+                        $(call shift_scan_figures,$(1)_start) || scan_status=1; \
+                      [ $$scan_status = 0 ]; }
+
+.PHONY: check-shift-clocks check-shift-clocks-fault
+check-shift-clocks: $(CELL_MODELS) $(NETLIST_DEFINE) $(RTL_SOURCES) $(CHECK_CASES) $(SHIFT_CASES) \
+                    scripts/scan_chains.tcl
+	@status=0; \
+	$(call check_list,$(CHECK_DIR)/shift_clocks_rtl.f,$(RTL_SOURCES),tests/cases/shift_clocks_tb.sv); \
+	{ $(call shift_reset_run,rtl,$(CHECK_DIR)/shift_clocks_rtl.f); } || status=1; \
+	$(foreach start,$(SHIFT_STARTS), \
+	  { $(call shift_start_run,rtl_start$(start),$(CHECK_DIR)/shift_clocks_rtl.f,$(start)); } || status=1;) \
+	{ $(call shift_scan_run,scan,$(SHIFT_NETLIST)); } || status=1; \
+	exit $$status
+
+# Each fault goes into a copy of one module that only its core instance
+# uses. The stuck test clock input stops clk_root in shift. The inverted test
+# enable of the core gate matters only while the core enable register reads
+# 0, which on the RTL happens before the first edge of a random start alone,
+# and on the netlist whenever the chain through that register shifts a 0.
+SHIFT_FAULT_DIR := $(CHECK_DIR)/fault/shift_clocks
+SHIFT_MUX_FAULT  = sed -e 's/^module bpm_clock_mux (/module bpm_clock_mux_core_fault (/' \
+                     -e "s/\.B1 (test_clock)/.B1 (1'b1)/" rtl/bpm_clock_mux.sv
+SHIFT_GATE_FAULT = sed -e 's/^module bpm_clock_gate (/module bpm_clock_gate_core_fault (/' \
+                     -e 's/\.SE   (test_enable)/.SE   (!test_enable)/' rtl/bpm_clock_gate.sv
+shift_fault_rtl  = $(patsubst rtl/bpm_clocks.sv,$(SHIFT_FAULT_DIR)/$(1)/bpm_clocks.sv \
+                     $(SHIFT_FAULT_DIR)/$(1)/bpm_clock_$(1)_core_fault.sv,$(RTL_SOURCES))
+
+check-shift-clocks-fault: check-shift-clocks
+	@rm -rf $(SHIFT_FAULT_DIR) && mkdir -p $(SHIFT_FAULT_DIR)/mux $(SHIFT_FAULT_DIR)/gate
+	@$(SHIFT_MUX_FAULT) > $(SHIFT_FAULT_DIR)/mux/bpm_clock_mux_core_fault.sv
+	@sed 's/^  bpm_clock_mux core_mux (/  bpm_clock_mux_core_fault core_mux (/' rtl/bpm_clocks.sv \
+	  > $(SHIFT_FAULT_DIR)/mux/bpm_clocks.sv
+	@$(SHIFT_GATE_FAULT) > $(SHIFT_FAULT_DIR)/gate/bpm_clock_gate_core_fault.sv
+	@sed 's/^  bpm_clock_gate core_gate (/  bpm_clock_gate_core_fault core_gate (/' rtl/bpm_clocks.sv \
+	  > $(SHIFT_FAULT_DIR)/gate/bpm_clocks.sv
+	@sed '/^ *ICG[A-Za-z0-9_]* \\clocks\.core_gate\.gate /,/;/ s/\.SE(\([^()]*\))/.SE(~\1)/' \
+	  $(SHIFT_NETLIST) > $(SHIFT_FAULT_DIR)/gate/netlist.v
+	@for fault in mux gate; do \
+	  if [ $$(diff rtl/bpm_clock_$$fault.sv $(SHIFT_FAULT_DIR)/$$fault/bpm_clock_$${fault}_core_fault.sv | grep -c '^>') != 2 ] \
+	    || [ $$(diff rtl/bpm_clocks.sv $(SHIFT_FAULT_DIR)/$$fault/bpm_clocks.sv | grep -c '^>') != 1 ]; then \
+	    echo "fault: $$fault not applied"; exit 1; fi; done
+	@if [ $$(diff $(SHIFT_NETLIST) $(SHIFT_FAULT_DIR)/gate/netlist.v | grep -c '^>') != 1 ]; then \
+	  echo "fault: gate not applied to the netlist"; exit 1; fi
+
+	@$(call check_list,$(CHECK_DIR)/shift_clocks_mux_fault.f,$(call shift_fault_rtl,mux),tests/cases/shift_clocks_tb.sv)
+	@if { $(call shift_reset_run,mux_fault,$(CHECK_DIR)/shift_clocks_mux_fault.f); } \
+	  > $(CHECK_DIR)/shift_clocks_mux_fault.verdict 2>&1; then \
+	  echo "fault: the shift check passed a core mux without scan_clk"; exit 1; fi
+	@grep -m 1 '^FAIL shift_clocks mux_fault up_phase' $(CHECK_DIR)/shift_clocks_mux_fault.log \
+	  || (echo "fault: the shift check failed otherwise than on the phase outputs"; exit 1)
+	@echo "fault: the core mux without scan_clk was caught"
+
+	@$(call check_list,$(CHECK_DIR)/shift_clocks_gate_fault.f,$(call shift_fault_rtl,gate),tests/cases/shift_clocks_tb.sv)
+	@caught=; \
+	for start in $(SHIFT_STARTS); do \
+	  label=gate_fault_start$$start; \
+	  { $(call shift_start_run,$${label},$(CHECK_DIR)/shift_clocks_gate_fault.f,$$start); } \
+	    > $(CHECK_DIR)/shift_clocks_$${label}.verdict 2>&1 && continue; \
+	  if ! grep -q "^FAIL shift_clocks $${label} first edge" $(CHECK_DIR)/shift_clocks_$${label}.log; then \
+	    echo "fault: start $$start failed otherwise than on the first edge"; exit 1; fi; \
+	  grep -m 1 "^FAIL shift_clocks $${label} first edge" $(CHECK_DIR)/shift_clocks_$${label}.log; \
+	  caught="$$caught $$start"; \
+	done; \
+	if [ -z "$$caught" ]; then echo "fault: the shift check passed an inverted core gate test enable from every start"; exit 1; fi; \
+	echo "fault: the inverted core gate test enable was caught on the RTL from starts$$caught of $(words $(SHIFT_STARTS))"
+
+	@if { $(call shift_scan_run,gate_fault_scan,$(SHIFT_FAULT_DIR)/gate/netlist.v); } \
+	  > $(CHECK_DIR)/shift_clocks_gate_fault_scan.verdict 2>&1; then \
+	  echo "fault: the shift check passed a netlist with an inverted core gate test enable"; exit 1; fi
+	@grep -q '^PASS scan_chains' $(CHECK_DIR)/shift_clocks_gate_fault_scan_chains.log \
+	  && grep -q '^FAIL shift_clocks gate_fault_scan chain' $(CHECK_DIR)/shift_clocks_gate_fault_scan.log \
+	  && grep -q '^FAIL shift_clocks gate_fault_scan_start chain' $(CHECK_DIR)/shift_clocks_gate_fault_scan_start.log \
+	  || (echo "fault: the netlist shift failed otherwise than in the chains"; exit 1)
+	@grep -m 1 '^FAIL shift_clocks gate_fault_scan chain' $(CHECK_DIR)/shift_clocks_gate_fault_scan.log
+	@grep -m 1 '^FAIL shift_clocks gate_fault_scan_start chain' $(CHECK_DIR)/shift_clocks_gate_fault_scan_start.log
+	@echo "fault: the inverted core gate test enable was caught on the netlist"
+
+# ============================================================================
 # Layout checks
 # ============================================================================
 # $(call layout_check,SCRIPT,LOG,SETTINGS) runs one script on a DEF in the
@@ -341,13 +460,44 @@ hold-classes-fault: scripts/hold_classes.tcl scripts/timing_setup.tcl $(call MOD
 	  || (echo "fault: the hold classes failed otherwise"; tail -n 5 $(CHECK_DIR)/hold_classes_fault.log; exit 1)
 	@echo "fault: the negative hold slack was caught"
 
+# The document is written again from the data of make hold-classes, first
+# with the class of the worst functional endpoint renamed to one that the
+# class list lacks, then with the last endpoint dropped. Each must stop the
+# classifier.
+HOLD_CLASS_FAULT_DIR := $(CHECK_DIR)/fault/hold_classes_class
+
+.PHONY: hold-classes-class-fault
+hold-classes-class-fault: hold-classes
+	@rm -rf $(HOLD_CLASS_FAULT_DIR) && mkdir -p $(HOLD_CLASS_FAULT_DIR)
+	@sed '/^endpoint 1 /s/ [a-z]*$$/ clock/' $(CHECK_DIR)/hold_classes_func.data \
+	  > $(HOLD_CLASS_FAULT_DIR)/unknown_class.data
+	@sed '/^endpoint 20 /d' $(CHECK_DIR)/hold_classes_func.data > $(HOLD_CLASS_FAULT_DIR)/short_list.data
+	@for fault in unknown_class short_list; do \
+	  if [ $$(diff $(CHECK_DIR)/hold_classes_func.data $(HOLD_CLASS_FAULT_DIR)/$$fault.data | grep -c '^[<>]') = 0 ]; then \
+	    echo "fault: $$fault not applied"; exit 1; fi; done
+	@if tclsh scripts/hold_classes.tcl $(HOLD_CLASS_FAULT_DIR)/unknown_class.rst "make hold-classes-class-fault" \
+	  $(HOLD_CLASS_FAULT_DIR)/unknown_class.data $(CHECK_DIR)/hold_classes_shift.data \
+	  > $(HOLD_CLASS_FAULT_DIR)/unknown_class.log 2>&1; then \
+	  echo "fault: the hold classes took an endpoint of an unknown class"; exit 1; fi
+	@grep -m 1 '^FAIL hold_classes unreadable line [0-9]* in .*unknown_class.data: endpoint 1 .* clock$$' \
+	  $(HOLD_CLASS_FAULT_DIR)/unknown_class.log \
+	  || (echo "fault: the hold classes failed otherwise"; tail -n 5 $(HOLD_CLASS_FAULT_DIR)/unknown_class.log; exit 1)
+	@echo "fault: the endpoint of an unknown class was caught"
+	@if tclsh scripts/hold_classes.tcl $(HOLD_CLASS_FAULT_DIR)/short_list.rst "make hold-classes-class-fault" \
+	  $(HOLD_CLASS_FAULT_DIR)/short_list.data $(CHECK_DIR)/hold_classes_shift.data \
+	  > $(HOLD_CLASS_FAULT_DIR)/short_list.log 2>&1; then \
+	  echo "fault: the hold classes took a list one endpoint short"; exit 1; fi
+	@grep -m 1 '^FAIL hold_classes .*short_list.data holds 19 endpoints, not 20' $(HOLD_CLASS_FAULT_DIR)/short_list.log \
+	  || (echo "fault: the hold classes failed otherwise"; tail -n 5 $(HOLD_CLASS_FAULT_DIR)/short_list.log; exit 1)
+	@echo "fault: the list one endpoint short was caught"
+
 # ============================================================================
 # All checks
 # ============================================================================
 
 .PHONY: checks checks-fault
-checks: check-dividers check-fourstate check-scan check-slvt check-clocks path-table hold-classes \
-        check-handoff-sdc
-checks-fault: check-dividers-fault check-fourstate-fault check-scan-fault check-slvt-fault \
-              check-clocks-fault check-trunk-fault path-table-fault hold-classes-fault \
-              check-handoff-sdc-fault
+checks: check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks path-table \
+        hold-classes check-handoff-sdc
+checks-fault: check-dividers-fault check-fourstate-fault check-scan-fault check-shift-clocks-fault \
+              check-slvt-fault check-clocks-fault check-trunk-fault path-table-fault hold-classes-fault \
+              hold-classes-class-fault check-handoff-sdc-fault
