@@ -34,6 +34,8 @@ gatesyn ref --top bpm $lib_words $remove -o "$work/in/ref.v" --findings "$work/i
 
 # Netlist, with the rewired outputs turned into wires
 python3 "$root/tools/drop_ports.py" "$netlist" "$work/in/net.v" $dropped
+# Inferred clock gates as the load enables that they implement
+python3 "$root/tools/ungate.py" "$work/in/net.v" "$work/in/net.v"
 
 # Hints from synthesis
 if [ -d "$stages" ]; then

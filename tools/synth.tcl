@@ -78,7 +78,40 @@ read_rtl -top bpm {*}$sources
 set_dont_touch [get_cells *.gate]
 set_dont_touch [get_cells *.core_enable*]
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# Synthesis keeps a multiplexer on every register that an exception names,
+# so the grid multicycle is left out here. Its path is timed in one core
+# period instead, which the capture-to-word path meets.
+set sdc_handle [open $sdc_file]
+set sdc_lines [split [read $sdc_handle] \n]
+close $sdc_handle
+set synth_sdc [file join $results_dir 1_synth.sdc]
+set sdc_copy [open $synth_sdc w]
+puts $sdc_copy [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_multicycle_path\s}] \n]
+close $sdc_copy
+read_sdc -read_dir /opt/signoff $synth_sdc
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+# Synthesis ties the SE pin of an inferred gate low, and the scan stage
+# connects it to scan_en. Registers that capture a crossing among clk_core,
+# clk_half and clk_quarter keep their load enables, so that their clock
+# stays on the balanced tree of their domain. The list is the timer's
+# cross-clock endpoints of the release 1.0 layout.
+
+set crossing_registers {
+  grid_capture.word_data*
+  sweep.*
+  weight_cache.next_vector* weight_cache.next_valid* weight_cache.deliver* weight_cache.stage_sync*
+  egress.entry* egress.eg_data* egress.out_valid* egress.count* egress.write_pointer*
+  egress.pop_toggle* egress.hold_seen* egress.pop_seen* egress.credit_count*
+  scatter.request_* scatter.table_*
+  section_table.*_sample*
+  weight_store.*_sample*
+  status.*_sample*
+  resets.*
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16 -except $crossing_registers
 
 # ============================================================================
 # Synthesis

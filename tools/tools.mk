@@ -66,6 +66,28 @@ equiv: $(EQUIV_NETLIST)
 	  || (tail -n 30 $(BPM_LOGS)/equiv.log; exit 1)
 	@tail -n 3 $(BPM_LOGS)/equiv.log
 
+# The first inferred clock gate takes its tied test enable as its enable
+# too, so its registers never load. The check must find the netlists apart.
+EQUIV_FAULT_DIR := $(BPM_BUILD)/equiv_fault
+
+.PHONY: equiv-fault
+equiv-fault: $(BPM_BUILD)/1_synth.v tools/ungate.py
+	@mkdir -p $(EQUIV_FAULT_DIR) $(BPM_LOGS)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  gate = re.search(r"ICG\w+ clockgate\$$_1 \((.*?)\);", text, re.S); \
+	  enable = re.search(r"\.SE\(([^)]*)\)", gate.group(1)).group(1); \
+	  body = re.sub(r"\.ENA\([^)]*\)", ".ENA(" + enable + ")", gate.group(1)); \
+	  open(sys.argv[2], "w").write(text[:gate.start(1)] + body + text[gate.end(1):])' \
+	  $(BPM_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v
+	@if cmp -s $(BPM_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v; then \
+	  echo "fault: no gate enable was changed"; exit 1; fi
+	@if tools/equiv.sh $(EQUIV_FAULT_DIR)/1_synth_fault.v $(BPM_BUILD)/1_synth_stages $(EQUIV_FAULT_DIR)/run "" \
+	  $(EQUIV_THREADS) "$(SLOW_LIBS)" $(RTL_SOURCES) > $(BPM_LOGS)/equiv_fault.log 2>&1; then \
+	  echo "fault: the equivalence check passed a gate that never opens"; exit 1; fi
+	@grep -m 1 'Verdict: NOT-EQUIVALENT' $(BPM_LOGS)/equiv_fault.log \
+	  || (echo "fault: the equivalence check failed otherwise"; tail -n 5 $(BPM_LOGS)/equiv_fault.log; exit 1)
+	@echo "fault: the gate that never opens was caught"
+
 # ============================================================================
 # Simulation
 # ============================================================================
