@@ -26,7 +26,7 @@ SCAN_INPUTS      := $(BPM_BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/lib/scan.tc
                     flow/stages/3_scan.tcl
 PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
                     flow/stages/4_place.tcl
-CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) flow/bpm/clock.tcl \
+CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) flow/bpm/clock.tcl flow/lib/scan.tcl \
                     flow/stages/5_cts.tcl
 ROUTE_INPUTS     := $(BPM_BUILD)/5_cts.odb $(FLOW_COMMON) flow/stages/6_route.tcl
 FINAL_INPUTS     := $(BPM_BUILD)/6_route.odb $(FLOW_COMMON) flow/stages/7_final.tcl

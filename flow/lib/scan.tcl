@@ -100,6 +100,30 @@ proc swap_scan_flops {scan_enable} {
   puts "scan: [expr {[llength $swaps] / 2}] flip-flops swapped for scan flip-flops"
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low.
+# Each such gate takes scan_en instead, so that its registers shift.
+proc connect_gate_test_enables {scan_enable} {
+  set enable_net [port_net $scan_enable]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      continue
+    }
+    if {![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $enable_net
+    incr count
+  }
+  puts "scan: $count clock gates take $scan_enable as test enable"
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -574,4 +598,141 @@ proc buffer_groups {items cell size prefix} {
     }
   }
   return $inputs
+}
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+# Neighbours in a chain that hang on different leaves of the tree see their
+# skew on the SI path, which hold repair pays for with delay cells. Once the
+# tree is built, each chain keeps its flip-flops and its ends, and its
+# flip-flops are regrouped so that those of one leaf net follow each other.
+# The groups keep the order of their first member and each group keeps its
+# own order, so the chain still runs along the snake of the stitch. A
+# synchronizer's second stage stays behind its first.
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set input_gate [$block findInst scan_in_gate_$index]
+  set output_gate [$block findInst scan_out_gate_$index]
+  if {$input_gate eq "NULL" || $output_gate eq "NULL"} {
+    error "scan: chain $index has no end gates"
+  }
+  set net [[$input_gate findITerm Y] getNet]
+  set flops {}
+  while {1} {
+    set next [next_scan_flop $net $output_gate]
+    if {$next eq $output_gate} {
+      break
+    }
+    if {$next eq ""} {
+      error "scan: chain $index breaks at net [$net getName]"
+    }
+    lappend flops $next
+    set net [pin_net $next QN]
+    if {[llength $flops] > 100000} {
+      error "scan: chain $index does not end"
+    }
+  }
+  return [list [[$input_gate findITerm Y] getNet] $flops $output_gate]
+}
+
+# The SI pin on a net, or behind the buffers that repair put on it, or the
+# chain's output gate
+proc next_scan_flop {net output_gate} {
+  set found ""
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $output_gate || [[$iterm getMTerm] getName] eq "SI"} {
+        if {$found ne ""} {
+          error "scan: net [$net getName] feeds two SI pins"
+        }
+        set found $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers that drive nothing once the chain is moved off them
+proc remove_unloaded_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc feeds_data_pin {from to} {
+  foreach iterm [[pin_net $from QN] getITerms] {
+    if {[$iterm getInst] eq $to && [[$iterm getMTerm] getName] eq "D"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc order_chains_by_leaf {chains} {
+  set moved 0
+  set groups_total 0
+  for {set index 0} {$index < $chains} {incr index} {
+    lassign [chain_flops $index] start flops output_gate
+    set units {}
+    foreach flop $flops {
+      if {[llength $units] && [feeds_data_pin [lindex $units end end] $flop]} {
+        lset units end [concat [lindex $units end] $flop]
+      } else {
+        lappend units [list $flop]
+      }
+    }
+    set groups {}
+    foreach unit $units {
+      dict lappend groups [[pin_net [lindex $unit 0] CLK] getName] $unit
+    }
+    set order [concat {*}[concat {*}[dict values $groups]]]
+    incr groups_total [dict size $groups]
+    if {[llength $order] != [llength $flops]} {
+      error "scan: chain $index lost flip-flops in its new order"
+    }
+    set previous $start
+    foreach flop $order old $flops {
+      if {$flop ne $old} {
+        incr moved
+      }
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [pin_net $flop QN]
+    }
+    set output_pin [$output_gate findITerm A]
+    $output_pin disconnect
+    $output_pin connect $previous
+  }
+  set removed [remove_unloaded_buffers]
+  puts "scan: chains ordered by clock leaf, $groups_total leaf runs, $moved flip-flops moved,\
+    $removed buffers left without a load removed"
 }

@@ -8,6 +8,7 @@ source $flow_dir/lib/scan.tcl
 open_stage 2_floorplan
 
 swap_scan_flops $scan_enable_port
+connect_gate_test_enables $scan_enable_port
 
 check_supplies -floorplanning
 report_figures scan

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 
 open_stage 4_place
 source $flow_dir/$design/clock.tcl
+source $flow_dir/lib/scan.tcl
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -15,6 +16,7 @@ place_gates_at_loads
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_buffer $clock_leaf_buffer
 pull_trees_into_groups
+order_chains_by_leaf $scan_chains
 place_trunk_buffer $clock_trunk_port
 estimate_parasitics -placement
 lead_macro_clocks

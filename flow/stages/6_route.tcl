@@ -19,10 +19,13 @@ report_clock_slack groute
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is left to the ECO stage, which times the routed wires. On global
+# route estimates, hold repair put two more delay cells on each of about
+# 1,000 grid-capture paths, which the routed timing then showed with 38 ps
+# of hold slack.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_route_congestion_repaired.rpt
 check_placement
