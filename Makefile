@@ -88,4 +88,4 @@ signoff: eco views
 all: eco views check-floorplan
 
 ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
-    check-floorplan check-floorplan-fault
+    check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault

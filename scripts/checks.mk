@@ -282,6 +282,35 @@ check-shift-clocks-fault: check-shift-clocks
 	@echo "fault: the inverted core gate test enable was caught on the netlist"
 
 # ============================================================================
+# Clock gate test enables
+# ============================================================================
+# Every clock gate's SE is traced to its port in the placed and the final
+# netlist. The synthesized netlist, whose inferred gates are still tied low,
+# must fail.
+
+GATES_NETLISTS ?= $(BPM_BUILD)/4_place.v $(SCAN_NETLIST)
+
+.PHONY: check-gates check-gates-placed check-gates-fault
+check-gates-placed:
+	@$(MAKE) --no-print-directory check-gates GATES_NETLISTS=$(BPM_BUILD)/4_place.v
+
+check-gates: scripts/check_gates.py
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(foreach netlist,$(GATES_NETLISTS), \
+	  python3 scripts/check_gates.py $(netlist) > $(CHECK_DIR)/gates_$(notdir $(netlist)).log 2>&1; \
+	  scripts/check_log.sh $(CHECK_DIR)/gates_$(notdir $(netlist)).log $$? gates_scan_en gates_scan_mode \
+	    || status=1;) \
+	exit $$status
+
+check-gates-fault: scripts/check_gates.py
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_gates.py $(BPM_BUILD)/1_synth.v > $(CHECK_DIR)/gates_fault.log 2>&1; then \
+	  echo "fault: the gate check passed the synthesized netlist"; exit 1; fi
+	@grep -m 1 '^FAIL gates .* SE comes from TIELO' $(CHECK_DIR)/gates_fault.log \
+	  || (echo "fault: the gate check failed otherwise"; tail -n 5 $(CHECK_DIR)/gates_fault.log; exit 1)
+	@echo "fault: the gates tied low were caught"
+
+# ============================================================================
 # Layout checks
 # ============================================================================
 # $(call layout_check,SCRIPT,LOG,SETTINGS) runs one script on a DEF in the
@@ -496,8 +525,8 @@ hold-classes-class-fault: hold-classes
 # ============================================================================
 
 .PHONY: checks checks-fault
-checks: check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks path-table \
+checks: check-gates check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks path-table \
         hold-classes check-handoff-sdc
-checks-fault: check-dividers-fault check-fourstate-fault check-scan-fault check-shift-clocks-fault \
+checks-fault: check-gates-fault check-dividers-fault check-fourstate-fault check-scan-fault check-shift-clocks-fault \
               check-slvt-fault check-clocks-fault check-trunk-fault path-table-fault hold-classes-fault \
               hold-classes-class-fault check-handoff-sdc-fault
