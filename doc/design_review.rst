@@ -7,7 +7,9 @@ requirements and the plan, and who worked concrete cases through it. Rows R1
 to R11 are their findings. Rows S1 to S5 are cases from a second review of the
 plan, which changed the design. Rows C1 to C6 are findings of a review of
 the signed-off layout of run 11, which changed the flow, the checks, the
-hand-off views or the documents. Every fix is part of the Broomedge-BPM block
+hand-off views or the documents. Rows G1 to G6 are findings of a review of the
+clock-gating plan of release 1.1, made before the change by a reviewer with no
+part in it, who was given the requirements and the changed plan. Every fix is part of the Broomedge-BPM block
 specification, and each row names the test or run that must show its case.
 The result of each run is recorded with the run.
 
@@ -132,6 +134,45 @@ The result of each run is recorded with the run.
 | C6  | The hand-off SDCs sourced the sign-off       | high     | One stand-alone SDC for each mode    | ``make             |
 |     | command's helper and could not be read by    |          | and corner, written by the timer     | check-handoff-sdc``|
 |     | chip integration.                            |          | with every port delay resolved.      | (runs/012)         |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G1  | The shift mode holds ``scan_en`` at 1 at the | high     | The flow's constraints leave         | sign-off slack     |
+|     | port, so SE is constant at all 277 inferred  |          | ``scan_en`` free, so every gated     | shift at SS and    |
+|     | gates, and OpenSTA passes no edge through an |          | path is repaired in both modes. The  | FF, ``make         |
+|     | ICG held open. The 4,381 gated bits and      |          | sign-off times the registers behind  | hold-classes``     |
+|     | their SI hold would go untimed in shift.     |          | a gate held open, and the own timing | (runs/014)         |
+|     |                                              |          | checks move each case analysis off   |                    |
+|     |                                              |          | the gate pins that it holds at 1.    |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G2  | Three gated banks launch crossings (the half | high     | The launching banks stay gated. The  | ``make             |
+|     | capture register, the egress hold register   |          | clock check takes the skew at each   | check-clocks``     |
+|     | and the weight stage). A gate and its branch |          | crossing register against every      | (runs/014)         |
+|     | were estimated at 60 to 73 ps at SS, which   |          | register that it exchanges data      |                    |
+|     | would take the crossing skew to 73 to 98 ps  |          | with, launch registers included, and |                    |
+|     | against 80 ps.                               |          | fails above 80 ps.                   |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G3  | Registers behind a second level of gates     | high     | The tree is built through the gates  | ``make             |
+|     | would reach clk_core's insertion limit (est. |          | of each domain and balanced with     | check-clocks``     |
+|     | 380 to 393 ps against 350 ps), or spend the  |          | them. Insertion and skew of every    | (runs/014)         |
+|     | gate's delay inside the 80 ps skew budget.   |          | domain are measured at SS.           |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G4  | A chain stitched by location enters and      | medium   | Once the tree is built, each chain   | hold chains by     |
+|     | leaves gated banks, where a gated register   |          | is regrouped so that flip-flops on   | sink (runs/014),   |
+|     | captures 25 to 35 ps later at FF than its    |          | one clock leaf follow each other.    | ``make             |
+|     | neighbour, and up to 554 SI pins would need  |          |                                      | hold-classes``     |
+|     | hold cells.                                  |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G5  | Synthesis ties every inferred SE to one      | medium   | The scan stage moves every gate's SE | ``make             |
+|     | tie-low net, which also drives SRAM data     |          | off the tie onto ``scan_en``, and a  | check-gates``,     |
+|     | bits. A gate that the scan stage missed      |          | check traces the SE of every gate to | ``make             |
+|     | would stop its registers shifting while its  |          | its port in the placed and final     | check-gates-fault``|
+|     | enable is off.                               |          | netlists.                            |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| G6  | The plan said that every set of 16 bits is   | low      | The specification names the 255      | breakdown of       |
+|     | gated and that 16 bits is the gate's drive,  |          | ungated enable bits, gives 16 bits   | runs/014           |
+|     | and did not keep the three matched root      |          | as the synthesis floor and keeps the |                    |
+|     | gates in place. The port-timed enables of    |          | root gates fixed.                    |                    |
+|     | the skid buffer and C-plane header stayed    |          |                                      |                    |
+|     | ungated.                                     |          |                                      |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 
 The reviewers also checked and found sound the PRB-to-word mapping with its

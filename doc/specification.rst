@@ -349,7 +349,25 @@ ul_clk has its own test clock mux and tree. Functional clock gates (the
 pass-through stages and the section table) use the same wrapper with ``scan_en`` as test enable.
 Registers that capture a crossing use load enables, or one gate for each bank
 placed beside them, to allow their latency to be set. The divider gates take
-``scan_mode`` as test enable, and every tree carries scan_clk in shift. Clock
+``scan_mode`` as test enable, and every tree carries scan_clk in shift.
+
+Register banks that load on an enable are clock gated from release 1.1.
+Synthesis replaces the multiplexers of a set of register bits that share one
+load enable by an ICGx1 gate of the kit, where the set holds at least 16 bits.
+Each gate then clocks 14 to 16 registers, about one clock leaf. The 255 bits
+whose enables synthesis finds late or timed from an input port keep their
+multiplexers, among them the U-plane skid buffer (``up_valid``) and the
+C-plane header (``cp_valid``). The registers
+that capture a crossing of section 9 keep their load enables, so that their
+clocks stay on the balanced tree of their domain. The registers that launch a
+crossing may be gated (the half capture register, the egress hold register
+and the weight stage), since the skew at every crossing register is measured
+against each register that it exchanges data with. Synthesis ties the test
+enable of each inferred gate low, and the scan stage connects it to
+``scan_en``, so every register shifts in shift mode. Before the tree is
+built, layout moves each functional gate to the centre of its registers,
+while the three matched gates at the root stay fixed. The tree of each domain
+is built through the gates. Clock
 buffers are SLVT (BUFx12 class) and flip-flops LVT, and clock wires are
 estimated with M5 and M7 resistance.
 
@@ -358,7 +376,9 @@ The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
 flow's constraints leave ``scan_mode`` and ``scan_en`` free, so that shift
 paths get hold repair, and only the sign-off modes set them by case analysis.
 Full scan uses SDFHx1 flip-flops, swapped in after the floorplan and stitched
-by location after global placement. ASAP7's scan flip-flop has only an
+by location after global placement. Once the tree is built, each chain is
+regrouped so that flip-flops on one clock leaf follow each other, which keeps
+leaf-to-leaf skew off most SI paths. ASAP7's scan flip-flop has only an
 inverted output, and each chain inverts along its length. Chains do not mix
 clock domains and need no lock-up latches. There are 20 chains of at
 most about 1,000 flip-flops, and their split between the domains is fixed at
