@@ -20,7 +20,7 @@ FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl flow/bpm/setup.tcl $(FLOW_SDC
 # stamp holds the checksums of a stage's inputs and is rewritten only when
 # they differ. The earlier stage's database is an input like the scripts.
 
-FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/bpm/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/bpm/floorplan.tcl flow/bpm/pins.csv \
                     flow/stages/2_floorplan.tcl
 SCAN_INPUTS      := $(BPM_BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
                     flow/stages/3_scan.tcl

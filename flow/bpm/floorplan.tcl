@@ -333,6 +333,30 @@ foreach port [ports_like *] {
 }
 place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_down
 
+# Pins of release 1.0
+# The chip placed its blocks against the pin table of release 1.0, so every
+# pin is put back where that table has it. The groups above still check
+# that each port belongs to its edge, and clk_core keeps its own placement.
+set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084} M7 {0.032 0.069}}
+set pin_table [open [file join [file dirname [info script]] pins.csv]]
+set pin_count 0
+foreach line [split [read $pin_table] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] pin side layer x y
+  incr pin_count
+  if {$pin eq "clk_core"} {
+    continue
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer] \
+    -force_to_die_boundary
+}
+close $pin_table
+if {$pin_count != [llength [ports_like *]]} {
+  error "floorplan: the pin table places $pin_count of [llength [ports_like *]] ports"
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
