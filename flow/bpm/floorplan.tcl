@@ -336,7 +336,8 @@ place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_down
 # Pins of release 1.0
 # The chip placed its blocks against the pin table of release 1.0, so every
 # pin is put back where that table has it. The groups above still check
-# that each port belongs to its edge, and clk_core keeps its own placement.
+# that each port belongs to its edge. A pin that is already in place, and
+# clk_core, keep their shapes.
 set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084} M7 {0.032 0.069}}
 set pin_table [open [file join [file dirname [info script]] pins.csv]]
 set pin_count 0
@@ -346,7 +347,10 @@ foreach line [split [read $pin_table] \n] {
   }
   lassign [split $line ,] pin side layer x y
   incr pin_count
-  if {$pin eq "clk_core"} {
+  set box [[[ord::get_db_block] findBTerm $pin] getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  if {$pin eq "clk_core" || (abs($centre_x - $x) < 0.001 && abs($centre_y - $y) < 0.001)} {
     continue
   }
   place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer] \
