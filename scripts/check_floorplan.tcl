@@ -42,7 +42,7 @@ proc near {a b tolerance} {
 # floorplan: outline, macro field, pins, scan and layers.
 
 set target_aspect        1.2
-set target_utilization   53.0
+set target_die           {282.96 237.60}
 set target_strip         30.0
 set target_channel       20.0
 set target_halo          2.0
@@ -109,6 +109,12 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set aspect [expr {$die_width / $die_height}]
 verdict outline_aspect [near $aspect $target_aspect 0.01] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
 
+# The outline was set at RTL freeze by 53 percent starting utilization and
+# is held since, so the utilization of a later netlist is reported only.
+lassign $target_die target_width target_height
+verdict outline_size [expr {[near $die_width $target_width 0.001] && [near $die_height $target_height 0.001]}] \
+  [format "die %.2f x %.2f um, held at %.2f x %.2f um" $die_width $die_height $target_width $target_height]
+
 proc is_physical {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
                 || [string match DECAP* [$master getName]] || [string match FILL* [$master getName]]}]
@@ -131,8 +137,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$check_stage eq "floorplan"} {
-  verdict utilization_start [expr {$utilization <= $target_utilization && $utilization >= $target_utilization - 1.0}] \
-    [format "%.1f%% of the core, macros included" $utilization]
+  puts [format "NOTE %-22s %.1f%% of the core, macros included" utilization_start $utilization]
 } else {
   puts [format "NOTE %-22s %.1f%% of the core after scan and repair" utilization_placed $utilization]
 }

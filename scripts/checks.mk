@@ -521,6 +521,21 @@ hold-classes-class-fault: hold-classes
 	@echo "fault: the list one endpoint short was caught"
 
 # ============================================================================
+# Breakdown
+# ============================================================================
+# Instances by stage and class, hold chains and workload power by group of
+# the final layout, from the sign-off run's per-instance power table.
+
+BREAKDOWN_FILE ?= $(BPM_REPORTS)/breakdown.txt
+
+.PHONY: breakdown
+breakdown: scripts/breakdown.py
+	@mkdir -p $(BPM_REPORTS)
+	python3 scripts/breakdown.py --build $(BPM_BUILD) --power $(SIGNOFF_RUN)/power/instances.tsv \
+	  --limits signoff/bpm.limits.toml > $(BREAKDOWN_FILE)
+	@echo "breakdown: $(BREAKDOWN_FILE)"
+
+# ============================================================================
 # All checks
 # ============================================================================
 
