@@ -139,24 +139,24 @@ The result of each run is recorded with the run.
 |     | port, so SE is constant at all 277 inferred  |          | ``scan_en`` free, so every gated     | shift at SS and    |
 |     | gates, and OpenSTA passes no edge through an |          | path is repaired in both modes. The  | FF, ``make         |
 |     | ICG held open. The 4,381 gated bits and      |          | sign-off times the registers behind  | hold-classes``     |
-|     | their SI hold would go untimed in shift.     |          | a gate held open, and the own timing | (runs/014)         |
+|     | their SI hold would go untimed in shift.     |          | a gate held open, and the own timing | (runs/015)         |
 |     |                                              |          | checks move each case analysis off   |                    |
 |     |                                              |          | the gate pins that it holds at 1.    |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 | G2  | Three gated banks launch crossings (the half | high     | The launching banks stay gated. The  | ``make             |
 |     | capture register, the egress hold register   |          | clock check takes the skew at each   | check-clocks``     |
-|     | and the weight stage). A gate and its branch |          | crossing register against every      | (runs/014)         |
+|     | and the weight stage). A gate and its branch |          | crossing register against every      | (runs/015)         |
 |     | were estimated at 60 to 73 ps at SS, which   |          | register that it exchanges data      |                    |
 |     | would take the crossing skew to 73 to 98 ps  |          | with, launch registers included, and |                    |
 |     | against 80 ps.                               |          | fails above 80 ps.                   |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 | G3  | Registers behind a second level of gates     | high     | The tree is built through the gates  | ``make             |
 |     | would reach clk_core's insertion limit (est. |          | of each domain and balanced with     | check-clocks``     |
-|     | 380 to 393 ps against 350 ps), or spend the  |          | them. Insertion and skew of every    | (runs/014)         |
+|     | 380 to 393 ps against 350 ps), or spend the  |          | them. Insertion and skew of every    | (runs/015)         |
 |     | gate's delay inside the 80 ps skew budget.   |          | domain are measured at SS.           |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 | G4  | A chain stitched by location enters and      | medium   | Once the tree is built, each chain   | hold chains by     |
-|     | leaves gated banks, where a gated register   |          | is regrouped so that flip-flops on   | sink (runs/014),   |
+|     | leaves gated banks, where a gated register   |          | is regrouped so that flip-flops on   | sink (runs/015),   |
 |     | captures 25 to 35 ps later at FF than its    |          | one clock leaf follow each other.    | ``make             |
 |     | neighbour, and up to 554 SI pins would need  |          |                                      | hold-classes``     |
 |     | hold cells.                                  |          |                                      |                    |
@@ -186,8 +186,10 @@ Results
 =======
 
 The table gives the result of each covering test or run on the implementation.
-Layout figures come from the clean rebuild of release sign-off run 12
-(``runs/012``), which passed the whole sign-off.
+Layout figures of rows R to C come from the clean rebuild of release 1.0,
+sign-off run 12 (``runs/012``), and those of rows G from the clean rebuild
+of release 1.1, sign-off run 15 (``runs/015``). Both passed the whole
+sign-off.
 
 =====  ==========================================================================
 ID     Result
@@ -237,4 +239,23 @@ C5     ``make check-clocks`` passes the trunk (99.9 percent on M7) and
        ``make check-trunk-fault`` catches it moved to M5.
 C6     ``make check-handoff-sdc`` gives equal slack at every endpoint in both
        modes and corners, within 0.0002 ps, with no unmatched object.
+G1     The sign-off's shift mode times every gated register, with hold
+       +5.5 ps at FF and setup +1,933 ps at SS (run 15). The own checks'
+       case analysis is moved off the gate pins that it holds at 1.
+G2     With the three launching banks gated, the skew at the crossing
+       registers is 23.9 ps (clk_core to clk_half) and 22.4 ps (clk_core to
+       clk_quarter) at SS (run 15), against 80 ps.
+G3     clk_core insertion is 331.7 ps and the worst skew within a domain
+       52.5 ps (clk_half) at SS (run 15). Insertion rose by 11.9 ps against
+       release 1.0 and stays 18.3 ps inside its limit.
+G4     The chains are regrouped in 1,011 runs by clock leaf, and 556 hold
+       buffers sit before scan SI pins, against 3,105 in release 1.0
+       (runs 14 and 15).
+G5     ``make check-gates`` finds 282 gates on ``scan_en`` and 3 on
+       ``scan_mode`` in the placed and final netlists, and
+       ``make check-gates-fault`` catches the tied gates of the synthesized
+       netlist.
+G6     The specification states the rules, and run 14 counts 4,381 gated
+       bits, 4,189 crossing bits with load enables, 255 late or port-timed
+       bits and 109 bits in small sets.
 =====  ==========================================================================

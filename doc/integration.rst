@@ -445,6 +445,9 @@ hand-off. Only shift is a signed-off mode. A capture cycle (``scan_mode`` = 1,
 ``scan_en`` = 0) is not constrained, and neither is the change of
 ``scan_en`` between shift and capture, so the chip's test timing must cover
 both. ``scan_mode`` is static and must stay low in functional operation.
+From release 1.1, ``scan_en`` is also the test enable of the 277 inferred
+clock gates, which pass scan_clk while it is high. In a capture cycle those
+gates follow their functional enables.
 
 7 Hand-off views
 ================
@@ -587,3 +590,39 @@ scan chains                              20 of 743 to 869          runs/002
 strobe to first egress word              8 clk_quarter cycles      runs/013, workload
 symbol egress, first to last word        6,551 clk_quarter cycles  runs/013, workload
 =======================================  ========================  ======================
+
+10 Changes in release 1.1
+=========================
+
+Release 1.1 gates the clocks of register banks that load on an enable and
+takes out the hold and repair cells that the flow had left in excess. The
+function at the ports, the outline, the macros' places, the supply grid and
+the set of hand-off views are those of release 1.0. The changes that the
+chip sees are listed below, release 1.0 from run 13 and release 1.1 from
+run 16.
+
+======================================  ======================  ======================
+Item                                    Release 1.0             Release 1.1
+======================================  ======================  ======================
+pins and LEF abstract                   release 1.0             unchanged, equal byte
+                                                                for byte
+SS and FF Liberty views                 release 1.0             renewed from the new
+                                                                layout
+insertion at SS, clk_core               319.8 ps                331.7 ps
+power on the workload                   72.9 mW                 68.1 mW
+supply current at 0.70 V                about 104 mA            about 97 mA
+static IR drop, worse rail              1.33 percent (9.3 mV)   1.47 percent (10.3 mV)
+IR drop left to the chip's levels       1.67 percent            1.53 percent
+scan chain order                        release 1.0             regrouped by clock leaf
+======================================  ======================  ======================
+
+The pins are placed from the pin table of release 1.0, so the chip's
+floorplan and routing to the block stand. The Liberty views carry new port
+arcs, because the clock tree now runs through the gates, and the chip's
+timing must be run again with them. The block draws less power but takes a
+larger share of the IR budget. The cause of the higher drop was not
+analysed, and the drop stays an estimate on the macros' stated power. Test
+patterns must be made
+again from the release 1.1 netlist, because the order of the flip-flops
+along each chain changed.
+

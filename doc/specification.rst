@@ -672,6 +672,10 @@ strobe to first word               8 clk_quarter cycles            workload
 symbol egress, first to last word  6,551 clk_quarter cycles        workload
 Murphi models, findings and cuts   pass, four findings (6.1)       ``make model``
 RTL freeze                         declared at commit 3e318ad      sign-off run 9
+synthesized cells, release 1.1     51,136 and 10 macros, 277       run 14, trial E
+                                   inferred clock gates
+instances after the ECO stage,     62,008 without taps or fill     sign-off run 15
+release 1.1
 =================================  ==============================  ==================
 
 The placed count is 21 percent over the estimate of 52,000 instances, like for
@@ -685,6 +689,13 @@ inferred, so every register that loads on an enable has a multiplexer, about
 would still leave the count 16 percent over and would stretch the sweep to
 8,736 quarter cycles against the limit of 6,552. ``LANES`` therefore stays at
 4, and the estimate is corrected to about 63,000 placed instances.
+
+The inverter and multiplexer figures above are those of the first synthesis.
+Release 1.0 holds 15,682 flip-flops, 11,343 inverters after a flip-flop
+output and 7,967 enable multiplexers (run 14). Release 1.1 gates 4,381
+register bits behind 277 inferred clock gates, which leaves 4,716 enable
+multiplexers, mostly before the crossing registers, and it places 62,008
+instances, within the corrected estimate.
 
 The RTL is frozen at commit 3e318ad, the RTL of the first layout that passed
 the whole sign-off. At 53 percent starting utilization and 1.2:1 it gives an

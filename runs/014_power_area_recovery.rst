@@ -7,7 +7,8 @@ power group before anything changed, and each recovery of release 1.1 was
 aimed at a measured share and tried as a full layout (synthesis to the ECO'd
 GDS, about 4 minutes a trial). The tables of section 1 come from
 ``scripts/breakdown.py`` on the release 1.0 build of run 13 and the
-sign-off's per-instance power table of that run. The trials were built from
+sign-off's per-instance power table of that run, and its whole output is
+``runs/014_breakdown_release_1_0.txt``. The trials were built from
 the working tree of this change in separate build folders, and their figures
 are flow figures unless a sign-off run is named. The figures of release 1.1
 itself are those of runs 15 and 16.
@@ -89,14 +90,17 @@ only gated those 1,024 bits too and took the synthesized count from 54,804
 to 51,146 cells, since the 1,024 multiplexers also sat on the synthesis
 estimate's latest path.
 
+The table compares release 1.0 with the layout of release 1.1 (run 15).
+Synthesized counts include the ten macros.
+
 ==============================  =========  =========
-Figure                          release    trial E
-                                1.0
+Figure                          release    release
+                                1.0        1.1
 ==============================  =========  =========
-enable multiplexers             7,967      4,696
-synthesized cells               58,183     51,146
-register power                  11.91 mW   8.74 mW
-clock tree power                6.28 mW    5.01 mW
+enable multiplexers             7,967      4,716
+synthesized instances           58,183     51,146
+register power                  11.91 mW   8.60 mW
+clock tree power                6.28 mW    5.07 mW
 ==============================  =========  =========
 
 Gating alone (trial A) added 3,307 hold buffers, because the gated banks
@@ -136,13 +140,14 @@ repairs hold on the routed wires. Trial E has 4,819 hold buffers against
 
 The following shares were looked at and left, with their cause:
 
-* 10,427 inverters after a flip-flop QN (trial E). ASAP7's scan flip-flop has
+* 10,433 inverters after a flip-flop QN (run 15). ASAP7's scan flip-flop has
   only QN, and registers keep their polarity so that the sign-off pairs them
   with the RTL. The inverting cells that could absorb them are fractional
   drives, which the flow bars for pin access.
-* 2,720 hold buffers before the core word register (1,015 paths). The core
-  word register's clock arrives 27 ps after the half capture register's at
-  FF, and a path of one multiplexer needs about two delay cells.
+* 2,791 hold buffers before the core word register (1,019 paths, run 15).
+  The core word register's clock arrives 27 ps after the half capture
+  register's at FF (trial A), and a path of one multiplexer then needs
+  about two delay cells.
 * Leakage and Vt: see section 1.
 * Timing repair buffers left oversized on paths with slack were not
   recovered, and no power recovery by sizing was tried.
