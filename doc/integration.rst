@@ -502,19 +502,20 @@ remain the block's sign-off constraints and are not handed off.
 ``make check-handoff-sdc`` times ``bpm.v`` with the SPEF of each corner,
 once with the sign-off SDC and once with the stand-alone file, each in a
 session of its own, and compares the slack at every endpoint and input.
-The results on the release layout (``runs/012``) are given below, in ps.
+The results on the release 1.1 layout (``runs/016``) are given below, in
+ps.
 
 ===========  ==================  ==================  ===========================
 Mode and     Worst setup,        Worst hold,         Endpoints and inputs
 corner       both files          both files          compared, largest change
 ===========  ==================  ==================  ===========================
-func, SS     +51.2               +32.1               about 35,160, 0.0002 ps
-func, FF     +302.0              +8.4                about 35,160, 0.0002 ps
-shift, SS    +2547.4             +41.0               about 35,160, 0.0002 ps
-shift, FF    +2679.6             +15.1               about 35,160, 0.0002 ps
+func, SS     +61.8               +27.8               35,450, 0.0005 ps
+func, FF     +285.9              +10.1               35,450, 0.0001 ps
+shift, SS    +2557.4             +34.6               35,455, 0.0002 ps
+shift, FF    +2681.9             +11.4               35,455, 0.0002 ps
 ===========  ==================  ==================  ===========================
 
-No object was left unmatched by either file. In shift mode 31,304
+No object was left unmatched by either file. In shift mode 31,581
 endpoints are unconstrained under both files, because scan enable holds
 every functional D input off. A 5 ps change of the ``rst_n`` input delay
 in a copy of ``bpm_func_ss.sdc`` fails the comparison
@@ -566,29 +567,30 @@ computed rows follow from the rows above them.
 =======================================  ========================  ======================
 Figure                                   Value                     Run
 =======================================  ========================  ======================
-sign-off verdict                         SIGNOFF PASS (release)    runs/013
-worst setup slack, both modes, SS        +60.0 ps                  runs/013
-worst hold slack, both modes, SS and FF  +8.1 ps                   runs/013
-insertion at SS, clk_core                319.8 ps                  runs/012
-insertion at SS, clk_half                307.8 ps                  runs/012
-insertion at SS, clk_quarter             312.7 ps                  runs/012
-insertion at SS, ul_clk                  233.7 ps                  runs/012
-skew at crossing registers, clk_core     12.6 ps (clk_half),       runs/012
-to the divided clocks, SS                24.5 ps (clk_quarter)
-skew within clk_half, macros included    49.2 ps                   runs/012
-power on the workload                    72.9 mW, of which the     runs/013
+sign-off verdict                         SIGNOFF PASS (release)    runs/016
+worst setup slack, both modes, SS        +69.6 ps                  runs/016
+worst hold slack, both modes, SS and FF  +5.5 ps                   runs/016
+insertion at SS, clk_core                331.7 ps                  runs/016
+insertion at SS, clk_half                335.6 ps                  runs/016
+insertion at SS, clk_quarter             326.7 ps                  runs/016
+insertion at SS, ul_clk                  238.3 ps                  runs/016
+skew at crossing registers, clk_core     23.9 ps (clk_half),       runs/016
+to the divided clocks, SS                22.4 ps (clk_quarter)
+skew within clk_half, macros included    52.5 ps                   runs/016
+power on the workload                    68.1 mW, of which the     runs/016
                                          macros take 49.7 mW
-supply current at 0.70 V                 about 104 mA              computed
-static IR drop, worse rail, from the     1.33 percent (9.3 mV)     runs/013
+supply current at 0.70 V                 about 97 mA               computed
+static IR drop, worse rail, from the     1.47 percent (10.3 mV)    runs/016
 M9 pins
-IR drop left to the chip's levels        1.67 percent (11.7 mV)    computed from 3 percent
-placed instances without taps or fill    70,955                    runs/013
-DRC windows judged in one run            140 of 696                runs/013
-DRC windows judged over four draws       290 of 696                runs/012, runs/013
+IR drop left to the chip's levels        1.53 percent (10.7 mV)    computed from 3 percent
+placed instances without taps or fill    62,008                    runs/016
+DRC windows judged in one run            140 of 696                runs/016
+DRC windows judged over four draws of    290 of 696                runs/012, runs/013
+release 1.0
 scan chains                              20 of 743 to 869          runs/002
                                          flip-flops
-strobe to first egress word              8 clk_quarter cycles      runs/013, workload
-symbol egress, first to last word        6,551 clk_quarter cycles  runs/013, workload
+strobe to first egress word              8 clk_quarter cycles      runs/016, workload
+symbol egress, first to last word        6,551 clk_quarter cycles  runs/016, workload
 =======================================  ========================  ======================
 
 10 Changes in release 1.1

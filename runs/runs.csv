@@ -19,3 +19,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 013,babde37 (clean clone),eco (whole sign-off with --release and own checks),60.0,0,8.1,0,0,70955,11196.1,SIGNOFF PASS under the release bars; release 1.0
 014,working tree of a16946e to 4ee7115 (trials A to E),eco (flow figures),100.2,0,10.3,,0,61169,10418.2,trial E chosen: clock gating; chains by clock leaf; no hold repair on global routes
 015,4ee7115 (clean clone),eco (whole sign-off with --record and own checks),69.6,0,5.5,0,0,62008,10453.4,SIGNOFF PASS; runs/signoff.csv renewed; pins of release 1.0
+016,e04dbc7 (clean clone),eco (whole sign-off with --release and own checks),69.6,0,5.5,0,0,62008,10453.4,SIGNOFF PASS under the release bars; release 1.1
