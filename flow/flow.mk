@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/bpm/floorplan.tcl
                     flow/stages/2_floorplan.tcl
 SCAN_INPUTS      := $(BPM_BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
                     flow/stages/3_scan.tcl
-PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
+PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl flow/bpm/spares.tcl \
                     flow/stages/4_place.tcl
 CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) flow/bpm/clock.tcl flow/lib/scan.tcl \
                     flow/stages/5_cts.tcl

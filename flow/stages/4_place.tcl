@@ -13,6 +13,13 @@ open_stage 3_scan
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The modules join the placed cells before the chains are stitched, so that
+# their flip-flops take part in scan.
+source $flow_dir/$design/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains and scan enable
 # ----------------------------------------------------------------------------
 stitch_scan_chains $scan_chains $scan_chain_longest $scan_mode_port $scan_enable_port $test_clocks
@@ -33,6 +40,13 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spare cells stay where they were legalized, whatever later stages repair.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement
 check_macros
 check_supplies
