@@ -23,15 +23,18 @@ include flow/pictures.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/layout.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/bpm.toml
-SIGNOFF_OUT    := build/signoff
-SIGNOFF_CORES  ?= 8
+SIGNOFF_CONFIG     := signoff/bpm.toml
+SIGNOFF_ECO_CONFIG := signoff/bpm_eco.toml
+SIGNOFF_OUT        := build/signoff
+SIGNOFF_CORES      ?= 8
 
 # Checks that need only the sources
 SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
@@ -40,6 +43,12 @@ SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-source:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_SOURCE_CHECKS) \
 	  --out $(SIGNOFF_OUT)/source
+
+# The change order's copy: lock, design and bench on the patched RTL
+.PHONY: signoff-eco-source
+signoff-eco-source: eco-src
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/eco_source
 
 # Constraints and taps on the placed design
 .PHONY: early
@@ -68,16 +77,25 @@ equiv-placed: $(BPM_BUILD)/4_place.odb
 # two together, because a release is judged against a committed record.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-eco-run
 signoff-run: eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D stages=$(BPM_BUILD) $(SIGNOFF_FLAGS)
 
-signoff: eco views
+# The change order's configuration reads the base's final database as the
+# start of its frozen table.
+signoff-eco-run: eco-layout eco-synth eco-views eco-src
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The own checks of both layouts run two at a time, after both sign-off
+# runs, since the path table and the hold classes read their parasitics.
+.PHONY: own-checks
+own-checks: checks eco-checks mutant-phase bench-random
+
+signoff: eco views eco-layout eco-views
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) mutant-phase || status=1; \
-	$(MAKE) bench-random || status=1; \
+	$(MAKE) signoff-eco-run || status=1; \
+	$(MAKE) -j 2 --output-sync=recurse own-checks || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -88,4 +106,5 @@ signoff: eco views
 all: eco views check-floorplan
 
 ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
-    check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault
+    check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
+    signoff-eco-source eco-bench-fault

@@ -1,0 +1,79 @@
+# ============================================================================
+# layout.mk  Metal-only change order on the routed base
+# ============================================================================
+
+# ============================================================================
+# Settings
+# ============================================================================
+# The change order keeps a build folder of its own, laid out like the base's,
+# so that synthesis, the views and the checks run there unchanged.
+ECO_BUILD       ?= $(ECO_DIR)/bpm
+ECO_STAGE       := 10_strobe_fault
+ECO_BASE_DB     ?= $(BPM_BUILD)/$(FINAL_STAGE).odb
+ECO_RTL_SOURCES  = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+
+# $(call eco_make,GOALS) runs goals of this Makefile in the change order's
+# folder, on the patched RTL.
+eco_make = $(MAKE) --no-print-directory $(1) BPM_BUILD=$(ECO_BUILD) FINAL_STAGE=$(ECO_STAGE) \
+           ECO_BASE_DB=$(ECO_BASE_DB) RTL_SOURCES="$(ECO_RTL_SOURCES)"
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+# Equivalence is proved against this netlist. It is never laid out.
+.PHONY: eco-synth
+eco-synth: $(ECO_SRC)/.applied
+	@$(call eco_make,synth)
+
+# ============================================================================
+# Change order
+# ============================================================================
+ECO_LAYOUT_INPUTS := $(ECO_BASE_DB) $(FLOW_COMMON) flow/stages/$(ECO_STAGE).tcl
+
+$(ECO_BUILD)/$(ECO_STAGE).inputs: FORCE | $(ECO_BASE_DB)
+	$(call content_stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_BUILD)/$(ECO_STAGE).odb: $(ECO_BUILD)/$(ECO_STAGE).inputs
+	@mkdir -p $(ECO_BUILD)/logs
+	@$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports ECO_BASE_DB=$(ECO_BASE_DB) \
+	  FLOW_STAGE=$(ECO_STAGE) $(PNR) flow/lib/run.tcl > $(ECO_BUILD)/logs/$(ECO_STAGE).log 2>&1 \
+	  < /dev/null || (tail -n 40 $(ECO_BUILD)/logs/$(ECO_STAGE).log; exit 1)
+	@grep -h -e "^eco: " -e "setup slack clk" -e "hold slack fast clk" $(ECO_BUILD)/logs/$(ECO_STAGE).log
+
+$(ECO_BUILD)/$(ECO_STAGE).gds: $(ECO_BUILD)/$(ECO_STAGE).odb flow/lib/gds.py
+	$(call stream_gds,$(ECO_BUILD)/$(ECO_STAGE).def,$@,$(ECO_BUILD)/logs/$(ECO_STAGE)_gds.log)
+	@tail -n 1 $(ECO_BUILD)/logs/$(ECO_STAGE)_gds.log
+
+.PHONY: eco-layout eco-views
+eco-layout: $(ECO_BUILD)/$(ECO_STAGE).gds
+
+eco-views: eco-layout
+	@$(call eco_make,views) VIEWS_DB=$(ECO_BUILD)/$(ECO_STAGE).odb VIEWS_GDS=$(ECO_BUILD)/$(ECO_STAGE).gds
+
+# ============================================================================
+# Equivalence and own checks on the changed netlists
+# ============================================================================
+.PHONY: eco-equiv eco-paths eco-checks
+eco-equiv: eco-synth eco-layout
+	@$(call eco_make,equiv) EQUIV_NETLIST=$(ECO_BUILD)/$(ECO_STAGE).v EQUIV_DROP=scan_out \
+	  EQUIV_DIR=$(ECO_BUILD)/equiv
+
+# The checks read the change order's own sign-off run, and the path table
+# goes to the build folder, since doc/path_groups.rst is the base's.
+eco-checks: eco-synth eco-views eco-paths
+	@$(call eco_make,checks) GATES_NETLISTS=$(ECO_BUILD)/$(ECO_STAGE).v \
+	  SIGNOFF_RUN=$(SIGNOFF_OUT)/bpm_eco TABLE_FILE=$(ECO_BUILD)/reports/path_groups.rst \
+	  SPARES_PLACED_DEF=$(BPM_BUILD)/4_place.def SPARES_USED=$(ECO_BUILD)/$(ECO_STAGE)_used.txt
+
+# Worst setup at SS and hold at FF through the taken spare cells, in both
+# modes, with the parasitics of the change order's sign-off run.
+ECO_PATH_SETTINGS = CHECK_DEF=$(ECO_BUILD)/$(ECO_STAGE).def CHECK_SIGNOFF=$(SIGNOFF_OUT)/bpm_eco \
+                    ECO_USED=$(ECO_BUILD)/$(ECO_STAGE)_used.txt
+
+eco-paths: scripts/eco_paths.tcl scripts/timing_setup.tcl
+	@status=0; \
+	$(foreach mode,func shift,$(foreach scene,slow fast, \
+	  $(call layout_check,scripts/eco_paths.tcl,$(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log, \
+	    $(ECO_PATH_SETTINGS) CHECK_MODE=$(mode) CHECK_SDC=$(call MODE_SDC,$(mode)) CHECK_SCENE=$(scene)); \
+	  scripts/check_log.sh $(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log $$$$? || status=1;)) \
+	exit $$status
