@@ -24,6 +24,8 @@ SLVT_DEF           ?= $(BPM_BUILD)/$(FINAL_STAGE).def
 CLOCKS_DEF         ?= $(BPM_BUILD)/$(FINAL_STAGE).def
 CLOCKS_SPEF        ?= $(BPM_BUILD)/$(FINAL_STAGE).spef
 CLOCKS_MODE        ?= propagated
+SPARES_PLACED_DEF  ?= $(BPM_BUILD)/4_place.def
+SPARES_FINAL_DEF   ?= $(BPM_BUILD)/$(FINAL_STAGE).def
 CHECK_SDC          ?= constraints/bpm_func.sdc
 
 # ============================================================================
@@ -387,6 +389,86 @@ check-trunk-fault: scripts/check_clocks.tcl scripts/timing_setup.tcl $(CLOCKS_DE
 	@echo "fault: the trunk on M5 was caught"
 
 # ============================================================================
+# Macro clock lead
+# ============================================================================
+# The clock arrival at each SRAM's clock pin against the mean arrival at the
+# registers that drive its inputs, with the slack into its inputs, for each
+# mode and corner. It measures and judges no target. A sign-off run on a
+# layout outside the repository lists no layout in its report, which
+# timing_setup.tcl then refuses. MACRO_SPEF_DIR names its parasitics folder
+# (SS.spef, FF.spef) instead, and the layout is then not matched to them.
+
+MACRO_DEF      ?= $(TABLE_DEF)
+MACRO_SIGNOFF  ?= $(SIGNOFF_RUN)
+MACRO_SPEF_DIR ?=
+MACRO_MODES    ?= func shift
+
+macro_corner     = $(if $(filter slow,$(1)),SS,FF)
+macro_parasitics = $(if $(MACRO_SPEF_DIR),CHECK_SPEF=$(MACRO_SPEF_DIR)/$(call macro_corner,$(1)).spef, \
+                     CHECK_SIGNOFF=$(MACRO_SIGNOFF))
+macro_figures    = $(foreach store,0 1,$(foreach figure,clock registers lead hold setup, \
+                     macro_$(figure)_weight_store_$(store)_$(1)_$(2)_ps))
+
+.PHONY: macro-clocks
+macro-clocks: scripts/macro_clocks.tcl scripts/timing_setup.tcl $(foreach mode,$(MACRO_MODES),$(call MODE_SDC,$(mode)))
+	@status=0; \
+	$(foreach mode,$(MACRO_MODES),$(foreach scene,$(CHECK_SCENES), \
+	  $(call layout_check,scripts/macro_clocks.tcl,$(CHECK_DIR)/macro_clocks_$(mode)_$(scene).log, \
+	    CHECK_DEF=$(MACRO_DEF) $(call macro_parasitics,$(scene)) CHECK_MODE=$(mode) \
+	    CHECK_SDC=$(call MODE_SDC,$(mode)) CHECK_SCENE=$(scene)); \
+	  scripts/check_log.sh $(CHECK_DIR)/macro_clocks_$(mode)_$(scene).log $$? \
+	    $(call macro_figures,$(mode),$(scene)) || status=1;)) \
+	exit $$status
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# SPARES_USED names a file of the spare cells that change orders took, one
+# instance a line. Those cells alone may leave their tie net.
+
+SPARES_USED         ?=
+SPARES_MAX_DISTANCE ?= 33
+SPARES_SCRIPT        = python3 scripts/check_spares.py --max-distance $(SPARES_MAX_DISTANCE)
+
+.PHONY: check-spares check-spares-fault
+check-spares: scripts/check_spares.py
+	@mkdir -p $(CHECK_DIR)
+	@$(SPARES_SCRIPT) $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARES_PLACED_DEF) $(SPARES_FINAL_DEF) \
+	  > $(CHECK_DIR)/spares.log 2>&1; \
+	  scripts/check_log.sh $(CHECK_DIR)/spares.log $$? spares_modules spares_cells spares_used \
+	    spares_worst_distance_um spares_share_pct
+
+# One copy of the final layout has a spare NAND2 moved 1 um east, another
+# lacks the module of the centre tile. The copies are removed afterwards
+# because each is as large as the layout.
+SPARES_FAULT_DIR    := $(CHECK_DIR)/fault/spares
+SPARES_FAULT_GATE   := spare_x4_y3_nand2x1_0
+SPARES_FAULT_MODULE := spare_x4_y3
+
+check-spares-fault: scripts/check_spares.py
+	@rm -rf $(SPARES_FAULT_DIR) && mkdir -p $(SPARES_FAULT_DIR)
+	@awk '$$1 == "-" && $$2 == "$(SPARES_FAULT_GATE)" && $$6 == "(" {$$7 += 1000} {print}' \
+	  $(SPARES_FINAL_DEF) > $(SPARES_FAULT_DIR)/moved.def
+	@dropped=$$(grep -c '^ *- $(SPARES_FAULT_MODULE)_[a-z0-9_]* [A-Za-z0-9_]* + ' $(SPARES_FINAL_DEF)); \
+	  awk -v dropped=$$dropped '/^COMPONENTS / {$$2 -= dropped; inside = 1} /^END COMPONENTS/ {inside = 0} \
+	    inside && $$1 == "-" && index($$2, "$(SPARES_FAULT_MODULE)_") == 1 {next} {print}' \
+	    $(SPARES_FINAL_DEF) > $(SPARES_FAULT_DIR)/deleted.def
+	@for fault in moved deleted; do \
+	  if cmp -s $(SPARES_FINAL_DEF) $(SPARES_FAULT_DIR)/$$fault.def; then echo "fault: $$fault not applied"; exit 1; fi; done
+	@if $(SPARES_SCRIPT) $(SPARES_PLACED_DEF) $(SPARES_FAULT_DIR)/moved.def > $(SPARES_FAULT_DIR)/moved.log 2>&1; then \
+	  echo "fault: the spare check passed a moved spare gate"; exit 1; fi
+	@grep -m 1 '^FAIL spares $(SPARES_FAULT_GATE) moved from' $(SPARES_FAULT_DIR)/moved.log \
+	  || (echo "fault: the spare check failed otherwise than on the move"; tail -n 5 $(SPARES_FAULT_DIR)/moved.log; exit 1)
+	@echo "fault: the moved spare gate was caught"
+	@if $(SPARES_SCRIPT) $(SPARES_PLACED_DEF) $(SPARES_FAULT_DIR)/deleted.def > $(SPARES_FAULT_DIR)/deleted.log 2>&1; then \
+	  echo "fault: the spare check passed a layout without $(SPARES_FAULT_MODULE)"; exit 1; fi
+	@grep -m 1 '^FAIL spares .*deleted.def holds 51 modules' $(SPARES_FAULT_DIR)/deleted.log \
+	  || (echo "fault: the spare check failed otherwise than on the module count"; \
+	      tail -n 5 $(SPARES_FAULT_DIR)/deleted.log; exit 1)
+	@rm -f $(SPARES_FAULT_DIR)/*.def
+	@echo "fault: the missing module was caught"
+
+# ============================================================================
 # Path group table
 # ============================================================================
 # Each mode is measured at each corner in its own session, then the
@@ -540,8 +622,8 @@ breakdown: scripts/breakdown.py
 # ============================================================================
 
 .PHONY: checks checks-fault
-checks: check-gates check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks path-table \
-        hold-classes check-handoff-sdc
+checks: check-gates check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks check-spares \
+        path-table hold-classes check-handoff-sdc
 checks-fault: check-gates-fault check-dividers-fault check-fourstate-fault check-scan-fault check-shift-clocks-fault \
-              check-slvt-fault check-clocks-fault check-trunk-fault path-table-fault hold-classes-fault \
-              hold-classes-class-fault check-handoff-sdc-fault
+              check-slvt-fault check-clocks-fault check-trunk-fault check-spares-fault path-table-fault \
+              hold-classes-fault hold-classes-class-fault check-handoff-sdc-fault
