@@ -9,7 +9,10 @@ plan, which changed the design. Rows C1 to C6 are findings of a review of
 the signed-off layout of run 11, which changed the flow, the checks, the
 hand-off views or the documents. Rows G1 to G6 are findings of a review of the
 clock-gating plan of release 1.1, made before the change by a reviewer with no
-part in it, who was given the requirements and the changed plan. Every fix is part of the Broomedge-BPM block
+part in it, who was given the requirements and the changed plan. Rows E1 to
+E8 are findings of a review of the plan of release 1.2 (spare cells and the
+strobe fault change order), made in the same way before the change order was
+laid out. Every fix is part of the Broomedge-BPM block
 specification, and each row names the test or run that must show its case.
 The result of each run is recorded with the run.
 
@@ -173,6 +176,49 @@ The result of each run is recorded with the run.
 |     | gates in place. The port-timed enables of    |          | root gates fixed.                    |                    |
 |     | the skid buffer and C-plane header stayed    |          |                                      |                    |
 |     | ungated.                                     |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E1  | The eight modules planned in the             | medium   | A module inside a pass-through region| ``make             |
+|     | pass-through strip were pushed out of it by  |          | joins the group of its stage, so     | check-spares``,    |
+|     | the strip's placement fences, two into the   |          | legalization keeps it in the strip.  | ``make             |
+|     | grid-bank channels. 557 of 867 pass-through  |          | A check holds every register within  | check-spares-      |
+|     | registers were more than 30 um from a        |          | 33 um of a module.                   | fault``            |
+|     | module, the worst 82 um, which the wire      |          |                                      |                    |
+|     | formula puts at 237 ps.                      |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E2  | A spare flip-flop of a clk_quarter module    | medium   | A change order takes spare flip-flops| specification,     |
+|     | moved onto a clk_half leaf stays in a        |          | only from modules of the register's  | section 14         |
+|     | clk_quarter chain, and shift hold at FF then |          | own domain, stated in the            |                    |
+|     | fails by 10.8 ps (placement parasitics).     |          | specification with the case.         |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E3  | The plan said that every spare flip-flop     | low      | The text names the root net of each  | specification,     |
+|     | hangs behind its domain's divider gate.      |          | domain.                              | section 14         |
+|     | Those of clk_core hang on ``clk_root``       |          |                                      |                    |
+|     | beside the always-open core gate.            |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E4  | The distance rule took 7 kOhm for an x1      | low      | The derivation uses 5 kOhm and the   | ``make             |
+|     | gate and gave 28 um. The kit's x1 cells      |          | check holds 33 um.                   | check-spares``     |
+|     | drive about 5 kOhm at SS, which gives        |          |                                      |                    |
+|     | 38 um.                                       |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E5  | The 104 spare flip-flops lengthen the        | low      | The specification and the            | ``make             |
+|     | chains to 873, against 869 before, and the   |          | integration notes give the new chain | check-scan``       |
+|     | plan did not say that the test patterns      |          | lengths and the need for new         |                    |
+|     | change.                                      |          | patterns.                            |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E6  | The new interface row said that an           | low      | The row refers to the other rows of  | sequence run       |
+|     | out-of-sequence strobe is taken as the       |          | the table and says that an ignored   |                    |
+|     | rows above give and sets bit 0, which for a  |          | strobe sets nothing.                 |                    |
+|     | strobe during reset contradicts the row      |          |                                      |                    |
+|     | that ignores it.                             |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E7  | After scan shift, the previous symbol and    | low      | The interface document and the       | resets run,        |
+|     | its valid bit hold chain data. Without a     |          | integration notes require ``rst_n``  | ``make             |
+|     | reset, the first strobe compares against     |          | after a scan test and before the     | check-fourstate``  |
+|     | them.                                        |          | first strobe.                        |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| E8  | The change order's timing report showed      | low      | A script reports the worst path      | ``make             |
+|     | only the branch of the old term.             |          | through every output of the taken    | eco-paths``        |
+|     |                                              |          | cells, in both modes at SS and FF.   |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 
 The reviewers also checked and found sound the PRB-to-word mapping with its

@@ -702,3 +702,158 @@ the whole sign-off. At 53 percent starting utilization and 1.2:1 it gives an
 outline of 282.96 x 237.60 um (67,231 um2), which the sign-off configuration
 holds as a goal. A later change of the RTL needs a reason from a report, a
 review or a failing test.
+
+14 Spare cells
+==============
+
+The base layers of release 1.2 hold spare cells, so that a later fix can be
+made in metal alone. The cells are grouped in modules, and each module holds
+the mix listed below. The kit has no two-input multiplexer, so an AO22 with
+one of the module's inverters on the select serves as one. All cells are LVT
+and of drive 1 or 2, which the repair steps may use too.
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``INVx2``                   2      inversion, multiplexer select
+``BUFx2``                   2      buffering a moved load, delay
+``NAND2x1``, ``NOR2x1``     2, 2   two-input logic
+``NAND3x1``, ``NOR3x1``     1, 1   three-input logic, decoders
+``AOI21x1``, ``OAI21x1``    1, 1   set and clear terms
+``AOI22x1``, ``OAI22x1``    1, 1   selects and compares
+``AO22x1``                  1      multiplexer
+``XOR2x1``, ``XNOR2x1``     2, 2   compares, parity, counters
+``SDFHx1``                  2      registers, on the scan chains
+``TIELOx1``, ``TIEHIx1``    1, 1   tie cells of the module
+==========================  =====  ==========================================
+
+Every gate input and the flip-flops' D pins are tied to the module's
+``TIELO`` output, and every gate output is left open. ``TIEHI`` is unloaded
+until a change needs a constant 1. The gates and tie cells are marked
+untouchable for repair, and every spare cell is fixed at its legalized place,
+so no later stage resizes, buffers or moves it.
+
+A module sits in each tile of about 30 x 30 um of the core whose rows cover at
+least a fifth of the tile, at the row point nearest the tile's centre. The
+grid is 9 x 8 tiles of 30.96 x 29.16 um. The distance follows from the
+timing of a change order. A change usually puts two or three gates into a
+path, and the path runs from its register out to the module and back. At SS a
+lightly loaded x1 gate takes about 25 ps. A wire of length L driven by an x1
+gate (about 5 kOhm, with 32 Ohm and 0.17 fF per um of signal wire) adds about
+0.87 ps per um plus 0.003 ps per um2 of L squared. The two legs of wire should
+cost no more than the three gates they reach:
+
+   2 x (0.87 D + 0.003 D^2) <= 3 x 25 ps, so D <= 38 um (Manhattan)
+
+A tile of 30.96 x 29.16 um keeps every point within 30.1 um of its centre
+(Manhattan). A module's 23 cells take about 5 um of row once legalized, and
+a module in a channel or at a halo sits off its tile's centre, so the own
+check holds every register within 33 um of a module, which leaves 5 um of
+the bound for detours. Such a change costs about 140 ps, a sixth of the
+clk_core period, and fits any path with that slack. The spare cells must be between 1 and 2 percent of the placed
+instances.
+
+The placement script (``flow/bpm/spares.tcl``) reads the core and rows from
+the floorplan, cuts the tiles and places the modules after global placement,
+before the chains are stitched. The channels between the grid banks and the
+pass-through strip get modules of their own in this way. Legalization keeps
+cells outside a placement group out of the group's region, so a module in
+the strip joins the group of its pass-through stage. The 52 modules hold
+1,196 cells, 1.9 percent of the placed instances.
+
+Each module's two flip-flops take the clock of the domain that holds most
+registers in its tile (the nearest register's domain if the tile holds none).
+They connect to the root net of that domain's tree, ahead of every
+functional clock gate: the output of the divider gate for clk_half and
+clk_quarter, the test mux output (``clk_root``) for clk_core, whose core gate
+is always open, and the ul_clk mux output. The tree builder balances them like
+any other sink, and a register taken by a change order needs no new clock
+wire. The flip-flops take ``scan_en`` on SE and are stitched into the chains
+of their domain like every other register, so a register added by a change
+order shifts without a change of the chains. A change order takes spare
+flip-flops only from modules of the register's own domain. A spare flip-flop
+moved onto another domain's clock would sit in a chain of its old domain, and
+the review of the plan (R2) found that shift hold at FF then fails by 10.8 ps
+for a clk_quarter module flip-flop moved to a clk_half leaf. The 104 spare
+flip-flops lengthen the chains to 442 to 873 flip-flops (434 to 869 in
+release 1.1), so test patterns must be generated for the chains of release
+1.2. They have no reset. A change that needs one gates D with the
+domain's synchronous reset through a spare gate, as the RTL does.
+
+The modules of each domain are listed below, by tile column x and row y from
+the south-west corner (run 18).
+
+===========  =======  ===================================================
+Domain       Modules  Tiles
+===========  =======  ===================================================
+clk_core     15       centre of the middle band (x4 in y3 and y4, x5 in
+                      y3), the south channel of layers 2 and 3, the
+                      south-east (x5 to x8 in y0 to y2), and x2 y1
+clk_half     11       west channel (x2) and the west end of the middle
+                      band (x1 to x3 in y3, y4)
+clk_quarter  18       north-east (x5 to x8 in y4 to y7) and the east
+                      column at mid height (x6 to x8 in y3)
+ul_clk       8        pass-through strip (x0)
+===========  =======  ===================================================
+
+15 Change order: strobe fault
+=============================
+
+Release 1.2 adds one function to the base as a metal-only change order. Bit 0
+of ``cp_error`` is also set by a strobe whose symbol is not the previous
+strobe's symbol plus one, modulo 16, and is renamed strobe fault. The first
+strobe after a reset is never out of sequence. The frozen RTL stays as it is,
+and the change is a patch in ``eco/`` that make applies to a copy of the RTL,
+the reference model, the testbench and the interface document.
+
+In the RTL the sweep already keeps the previous strobe's symbol plus one
+(``expected_symbol``) and a valid bit that the core reset clears
+(``expected_valid``). Both are written at every strobe event, whether or not
+the strobe overruns. The patch adds one term to the load condition of the
+overrun pulse, so an out-of-sequence strobe loads the pulse counter with 4
+like an overrun, and the status block samples and holds it as before. The
+flag therefore keeps the timing, the clearing and the ordering against
+STATUS_CLEAR of an overrun. No register is added.
+
+   out_of_sequence = expected_valid and (strobe_symbol != expected_symbol)
+
+   load = strobe_event and (sweep_active or pending or out_of_sequence)
+
+In the base netlist, an AO21 computes the inverse of the old load term, and
+its output net reaches all three bits of the pulse counter. The change order
+cuts that net at the AO21, and nine gates of the nearest spare module put
+"old term and not out-of-sequence" back on it. The flip-flops have only QN,
+and an XOR of two inverted bits equals the XOR of the bits, so the compare
+reads the QN nets directly. The gates are listed below.
+
+============  ==========  =============================================
+Output        Cell        Function
+============  ==========  =============================================
+x0, x1        XOR2x1      bits 0 and 1 differ
+q2, q3        XNOR2x1     bits 2 and 3 equal
+equal_low     NOR2x1      bits 0 and 1 equal (NOR of x0, x1)
+mismatch      NAND3x1     NAND of equal_low, q2, q3
+event         NOR2x1      strobe event and expected_valid, from the
+                          inverted event net and expected_valid's QN
+start_raw_low INVx2       inverse of the cut AO21 output
+start net     AOI21x1     NOT ((event AND mismatch) OR start_raw_low)
+============  ==========  =============================================
+
+The script (``flow/stages/10_strobe_fault.tcl``) finds the AO21 from the
+counter's bit 2 D pin and checks that bits 0 and 1 read its net within three
+gates. It takes the nearest module that still holds every gate the change
+needs. In the base of run 18 that is ``spare_x7_y4``, 11.5 um from the sweep
+registers, a clk_quarter module. The change needs no spare flip-flop, so the
+module's domain does not matter. The new path runs from the clk_quarter strobe
+registers to the clk_core pulse counter in one core period, like the strobe
+event path it joins, and the layout of run 18 gives it 433 ps of setup slack
+at SS and 49.5 ps of hold slack at FF.
+
+Twenty-one nets are routed again: the eight symbol bits, expected_valid's
+QN, the inverted strobe event and the start net, which gain or change a pin,
+the module's tie net, which loses the taken inputs, and nine new nets. No cell
+is added, removed, moved or resized, and fill stays. The change order has its
+own sign-off configuration (``signoff/bpm_eco.toml``). It includes the same
+limits, holds the base layers, pins, pin order and outline of the base's final
+database in its frozen table, and states the planned figures above as goals.
+Equivalence is proved against the synthesized netlist of the patched RTL.
