@@ -60,7 +60,7 @@ eco-equiv: eco-synth eco-layout
 
 # The checks read the change order's own sign-off run, and the path table
 # goes to the build folder, since doc/path_groups.rst is the base's.
-eco-checks: eco-synth eco-views eco-paths
+eco-checks: eco-synth eco-views eco-paths eco-lef eco-lef-fault
 	@$(call eco_make,checks) GATES_NETLISTS=$(ECO_BUILD)/$(ECO_STAGE).v \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT)/bpm_eco TABLE_FILE=$(ECO_BUILD)/reports/path_groups.rst \
 	  SPARES_PLACED_DEF=$(BPM_BUILD)/4_place.def SPARES_USED=$(ECO_BUILD)/$(ECO_STAGE)_used.txt
@@ -77,3 +77,34 @@ eco-paths: scripts/eco_paths.tcl scripts/timing_setup.tcl
 	    $(ECO_PATH_SETTINGS) CHECK_MODE=$(mode) CHECK_SDC=$(call MODE_SDC,$(mode)) CHECK_SCENE=$(scene)); \
 	  scripts/check_log.sh $(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log $$$$? || status=1;)) \
 	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The committed views are those of the changed layout. Its abstract must
+# equal that of release 1.1 line for line after the first, which names the
+# source database. The fault run moves one pin shape of a copy by 1 nm.
+ECO_LEF_RELEASE := e04dbc7
+ECO_LEF_DIR     := $(ECO_BUILD)/reports/lef
+
+compare_lef = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(3) 2>&1
+
+.PHONY: eco-release-views eco-lef eco-lef-fault
+eco-release-views: eco-views
+	@$(call eco_make,release-views)
+
+eco-lef: eco-views
+	@mkdir -p $(ECO_LEF_DIR)
+	@git show $(ECO_LEF_RELEASE):views/bpm.lef > $(ECO_LEF_DIR)/release.lef \
+	  || (echo "eco-lef: no LEF of commit $(ECO_LEF_RELEASE)"; exit 1)
+	@$(call compare_lef,$(ECO_LEF_DIR)/release.lef,$(ECO_BUILD)/views/bpm.lef,$(ECO_LEF_DIR)/diff.log) \
+	  || (head -n 20 $(ECO_LEF_DIR)/diff.log; echo "eco-lef: the LEF differs from $(ECO_LEF_RELEASE)'s"; exit 1)
+	@echo "eco-lef: the LEF equals that of $(ECO_LEF_RELEASE) but for its first line"
+
+eco-lef-fault: eco-lef
+	@awk '!done && /^ *RECT / {$$2 += 0.001; done = 1} {print}' $(ECO_BUILD)/views/bpm.lef \
+	  > $(ECO_LEF_DIR)/fault.lef
+	@if cmp -s $(ECO_BUILD)/views/bpm.lef $(ECO_LEF_DIR)/fault.lef; then echo "fault: no shape moved"; exit 1; fi
+	@if $(call compare_lef,$(ECO_LEF_DIR)/release.lef,$(ECO_LEF_DIR)/fault.lef,$(ECO_LEF_DIR)/fault.log); then \
+	  echo "fault: the LEF comparison passed a moved pin shape"; exit 1; fi
+	@echo "fault: the moved pin shape was caught"

@@ -78,21 +78,5 @@ workload = "test=workload"
 # ============================================================================
 # Committed views
 # ============================================================================
-# make release-views copies these from the views of the final layout, and
-# each must equal the one just built there.
-
-[[rebuilt]]
-committed = "views/bpm.lef"
-built     = "$stages/views/bpm.lef"
-
-[[rebuilt]]
-committed = "views/bpm_ss.lib"
-built     = "$stages/views/bpm_ss.lib"
-
-[[rebuilt]]
-committed = "views/bpm_ff.lib"
-built     = "$stages/views/bpm_ff.lib"
-
-[[rebuilt]]
-committed = "views/bpm_pins.csv"
-built     = "$stages/views/bpm_pins.csv"
+# The committed views are those of the change order's layout, which is what
+# is handed over, and signoff/bpm_eco.toml holds them to its build.

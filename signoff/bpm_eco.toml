@@ -99,7 +99,9 @@ workload = "test=workload"
 # ============================================================================
 # Committed views
 # ============================================================================
-# The committed views are those of the changed layout.
+# The committed views are those of the changed layout, made by
+# make eco-release-views. Its LEF equals release 1.1's but for the first
+# line, which names the source database (make eco-lef).
 [[rebuilt]]
 committed = "views/bpm.lef"
 built     = "$stage/views/bpm.lef"
