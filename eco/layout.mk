@@ -108,3 +108,20 @@ eco-lef-fault: eco-lef
 	@if $(call compare_lef,$(ECO_LEF_DIR)/release.lef,$(ECO_LEF_DIR)/fault.lef,$(ECO_LEF_DIR)/fault.log); then \
 	  echo "fault: the LEF comparison passed a moved pin shape"; exit 1; fi
 	@echo "fault: the moved pin shape was caught"
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The changed nets and the taken spare cells, highlighted on the whole die and
+# on a 60 um square around the cells. Highlights need the viewer's window
+# mode, run offscreen.
+ECO_PICTURES := $(ECO_BUILD)/pictures
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/$(ECO_STAGE).odb flow/lib/picture_eco.tcl
+	@mkdir -p $(ECO_PICTURES)
+	@$(FLOW_ENV) PICTURE_DEF=$(ECO_BUILD)/$(ECO_STAGE).def PICTURE_DIR=$(ECO_PICTURES) \
+	  PICTURE_NETS=$(ECO_BUILD)/$(ECO_STAGE)_nets.txt PICTURE_CELLS=$(ECO_BUILD)/$(ECO_STAGE)_used.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/lib/picture_eco.tcl \
+	  > $(ECO_PICTURES)/pictures.log 2>&1 < /dev/null || (tail -n 20 $(ECO_PICTURES)/pictures.log; exit 1)
+	@grep -h "^picture:" $(ECO_PICTURES)/pictures.log

@@ -301,6 +301,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+set nets_file [open $results_dir/10_strobe_fault_nets.txt w]
+puts $nets_file [join [lsort [dict keys $touched]] "\n"]
+close $nets_file
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
