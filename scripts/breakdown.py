@@ -49,6 +49,7 @@ CLASSES = [
     ("remap", "remapped logic (remapN)"),
     ("synth_buffer", "other buffers, synthesis names"),
     ("tie", "tie cells"),
+    ("spare", "spare cells (spare_*), taken or not"),
     ("logic", "other logic"),
     ("macro", "macros (fakeram*)"),
 ]
@@ -64,6 +65,7 @@ FLOW_NAMES = [
     (r"scan_enable_\w+", "scan_enable"),
     (r"scan_(in|out)_gate_\d+", "scan_gate"),
     (r"remap\d+", "remap"),
+    (r"spare_x\d+_y\d+_\w+", "spare"),
 ]
 FLOW_NAMES = [(re.compile(pattern), purpose) for pattern, purpose in FLOW_NAMES]
 CELL = re.compile(r"([A-Z][A-Z0-9]*?)x(p?\d+)\w*_ASAP7_75t_(L|SL|R)")
@@ -103,6 +105,8 @@ def classify(name, master):
         purpose = next((purpose for pattern, purpose in FLOW_NAMES if pattern.fullmatch(name)), None)
         if purpose is None:
             return None
+    if purpose == "spare":
+        return "spare"
     flop = kind.startswith("DFF") or kind.startswith("SDF")
     if flop or kind == "ICG":
         if purpose is not None:
