@@ -75,7 +75,7 @@ eco-paths: scripts/eco_paths.tcl scripts/timing_setup.tcl
 	$(foreach mode,func shift,$(foreach scene,slow fast, \
 	  $(call layout_check,scripts/eco_paths.tcl,$(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log, \
 	    $(ECO_PATH_SETTINGS) CHECK_MODE=$(mode) CHECK_SDC=$(call MODE_SDC,$(mode)) CHECK_SCENE=$(scene)); \
-	  scripts/check_log.sh $(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log $$$$? || status=1;)) \
+	  scripts/check_log.sh $(ECO_BUILD)/reports/eco_paths_$(mode)_$(scene).log $$? || status=1;)) \
 	exit $$status
 
 # ============================================================================
@@ -125,3 +125,19 @@ eco-pictures: $(ECO_BUILD)/$(ECO_STAGE).odb flow/lib/picture_eco.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/lib/picture_eco.tcl \
 	  > $(ECO_PICTURES)/pictures.log 2>&1 < /dev/null || (tail -n 20 $(ECO_PICTURES)/pictures.log; exit 1)
 	@grep -h "^picture:" $(ECO_PICTURES)/pictures.log
+
+# ============================================================================
+# DRC windows of the changed wires
+# ============================================================================
+# Each sign-off run judges a fifth of the die's DRC windows. The windows that
+# hold the change order's wires are listed with the runs that judged them;
+# ECO_DRC_RUNS may name further draws (signoff run --only drc --seed N).
+ECO_DRC_RUNS ?= $(SIGNOFF_OUT)/bpm_eco
+
+.PHONY: eco-windows
+eco-windows: scripts/eco_windows.py
+	@mkdir -p $(ECO_BUILD)/reports
+	@python3 scripts/eco_windows.py --report-open --def $(ECO_BUILD)/$(ECO_STAGE).def \
+	  --nets $(ECO_BUILD)/$(ECO_STAGE)_nets.txt $(ECO_DRC_RUNS) > $(ECO_BUILD)/reports/eco_windows.log 2>&1 \
+	  || (tail -n 5 $(ECO_BUILD)/reports/eco_windows.log; exit 1)
+	@grep -E "^(FIGURE|PASS|OPEN|FAIL)" $(ECO_BUILD)/reports/eco_windows.log

@@ -32,10 +32,15 @@ if {[llength $paths] == 0} {
   timing_stop "no timed path runs through the change order's cells in $mode at $scene"
 }
 
-set worst [lindex $paths 0]
+# The path ends are read before the report, which searches again and leaves
+# them dangling.
+set worst    [lindex $paths 0]
+set slack    [get_property $worst slack]
+set start    [get_full_name [get_property $worst startpoint]]
+set end      [get_full_name [get_property $worst endpoint]]
+set endpoints [llength $paths]
+
 report_checks -path_delay $delay -through $outputs -group_path_count 3 -fields {slew capacitance fanout}
-puts [format "FIGURE eco_%s_%s_%s_ps %.1f %s to %s" $check $mode $scene \
-  [get_property $worst slack] \
-  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-puts [format "FIGURE eco_%s_%s_%s_endpoints %d" $check $mode $scene [llength $paths]]
+puts [format "FIGURE eco_%s_%s_%s_ps %.1f %s to %s" $check $mode $scene $slack $start $end]
+puts [format "FIGURE eco_%s_%s_%s_endpoints %d" $check $mode $scene $endpoints]
 puts "PASS eco paths $mode $scene"
