@@ -826,18 +826,18 @@ cuts that net at the AO21, and nine gates of the nearest spare module put
 and an XOR of two inverted bits equals the XOR of the bits, so the compare
 reads the QN nets directly. The gates are listed below.
 
-============  ==========  =============================================
-Output        Cell        Function
-============  ==========  =============================================
-x0, x1        XOR2x1      bits 0 and 1 differ
-q2, q3        XNOR2x1     bits 2 and 3 equal
-equal_low     NOR2x1      bits 0 and 1 equal (NOR of x0, x1)
-mismatch      NAND3x1     NAND of equal_low, q2, q3
-event         NOR2x1      strobe event and expected_valid, from the
-                          inverted event net and expected_valid's QN
-start_raw_low INVx2       inverse of the cut AO21 output
-start net     AOI21x1     NOT ((event AND mismatch) OR start_raw_low)
-============  ==========  =============================================
+=============  ==========  =============================================
+Output         Cell        Function
+=============  ==========  =============================================
+x0, x1         XOR2x1      bits 0 and 1 differ
+q2, q3         XNOR2x1     bits 2 and 3 equal
+equal_low      NOR2x1      bits 0 and 1 equal (NOR of x0, x1)
+mismatch       NAND3x1     NAND of equal_low, q2, q3
+event          NOR2x1      strobe event and expected_valid, from the
+                           inverted event net and expected_valid's QN
+start_raw_low  INVx2       inverse of the cut AO21 output
+start net      AOI21x1     NOT ((event AND mismatch) OR start_raw_low)
+=============  ==========  =============================================
 
 The script (``flow/stages/10_strobe_fault.tcl``) finds the AO21 from the
 counter's bit 2 D pin and checks that bits 0 and 1 read its net within three
@@ -846,8 +846,9 @@ needs. In the base of run 18 that is ``spare_x7_y4``, 11.5 um from the sweep
 registers, a clk_quarter module. The change needs no spare flip-flop, so the
 module's domain does not matter. The new path runs from the clk_quarter strobe
 registers to the clk_core pulse counter in one core period, like the strobe
-event path it joins, and the layout of run 18 gives it 433 ps of setup slack
-at SS and 49.5 ps of hold slack at FF.
+event path it joins. With the sign-off's parasitics, the worst path through
+the new gates has 449.9 ps of setup slack at SS and 60.6 ps of hold slack at
+FF in the functional mode (run 19).
 
 Twenty-one nets are routed again: the eight symbol bits, expected_valid's
 QN, the inverted strobe event and the start net, which gain or change a pin,
