@@ -604,6 +604,7 @@ GROUPS = [
     ("combinational logic", "inverters", {"inverter"}),
     ("combinational logic", "other logic", {"enable_mux", "input", "output", "scan_enable", "scan_gate",
                                             "remap", "synth_buffer", "tie", "logic"}),
+    ("spare cells", "spare cells, taken or not", {"spare"}),
     ("macros", "macros", {"macro"}),
     ("physical cells", "tap, filler and decap cells", {"physical"}),
 ]
