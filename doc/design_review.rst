@@ -235,7 +235,8 @@ The table gives the result of each covering test or run on the implementation.
 Layout figures of rows R to C come from the clean rebuild of release 1.0,
 sign-off run 12 (``runs/012``), and those of rows G from the clean rebuild
 of release 1.1, sign-off run 15 (``runs/015``). Both passed the whole
-sign-off.
+sign-off. Rows E come from the record run of release 1.2, run 20
+(``runs/020``), which built the base and the change order in a clean clone.
 
 =====  ==========================================================================
 ID     Result
@@ -304,4 +305,23 @@ G5     ``make check-gates`` finds 282 gates on ``scan_en`` and 3 on
 G6     The specification states the rules, and run 14 counts 4,381 gated
        bits, 4,189 crossing bits with load enables, 255 late or port-timed
        bits and 109 bits in small sets.
+E1     All eight strip modules stay in the pass-through strip, and
+       ``make check-spares`` finds every register within 31.0 um of a module
+       (33 allowed). ``make check-spares-fault`` catches a spare gate moved by
+       1 um and a missing module.
+E2     The specification, section 14, restricts spare flip-flops to their own
+       domain and gives the failing case. No change order of release 1.2 takes
+       a spare flip-flop.
+E3     Section 14 names the root net of each domain.
+E4     Section 14 derives 38 um with 5 kOhm, and ``make check-spares`` holds
+       33 um.
+E5     The chains hold 442 to 873 flip-flops, and ``make check-scan`` shifts
+       64 bits through each of the 20 chains of the changed netlist; the
+       integration notes, section 11, ask for new test patterns.
+E6     The interface row now refers to the other rows and says that an ignored
+       strobe sets nothing; the sequence run passes.
+E7     The interface document and the integration notes, section 11, require
+       ``rst_n`` after a scan test.
+E8     ``make eco-paths`` gives +449.9 ps setup at SS and +60.6 ps hold at FF in
+       the functional mode through every output of the nine taken cells.
 =====  ==========================================================================

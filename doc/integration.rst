@@ -452,9 +452,11 @@ gates follow their functional enables.
 7 Hand-off views
 ================
 
-``make views`` builds the hand-off views of the final layout (the ECO stage)
-into ``build/bpm/views/``, and runs the flow first where the final database
-is missing or out of date. The views and their uses are listed below.
+From release 1.2 the hand-off views are those of the change order's layout,
+which ``make eco-views`` builds into ``build/eco/bpm/views/``. ``make views``
+builds the same set from the base's final layout (its ECO stage) into
+``build/bpm/views/``. Each runs the flow first where its database is missing
+or out of date. The views and their uses are listed below.
 
 ===================  =======================  ==========================================================
 View                 File                     Use and content
@@ -523,8 +525,9 @@ in a copy of ``bpm_func_ss.sdc`` fails the comparison
 
 The abstract, the SS and FF Liberty views and the pin order are also
 committed in ``views/``. Each begins with a line that names its generator,
-``make release-views`` copies them from a rebuilt ``build/bpm/views/``, and
-the sign-off holds each equal to the rebuilt file.
+``make eco-release-views`` copies them from a rebuilt
+``build/eco/bpm/views/``, and the change order's sign-off holds each equal to
+the rebuilt file.
 
 The pin order file begins with two comment lines, which name the script and
 the database that wrote it, and a header row. Pins run clockwise from the
@@ -628,3 +631,44 @@ patterns must be made
 again from the release 1.1 netlist, because the order of the flip-flops
 along each chain changed.
 
+
+11 Changes in release 1.2
+=========================
+
+Release 1.2 holds spare cells in its base layers and adds one function by a
+metal-only change order on that base. Bit 0 of ``cp_error`` is renamed strobe
+fault and is also set by a strobe whose symbol is not the previous strobe's
+plus one, modulo 16 (interface document, sections 7 and 10). The ports, the
+outline, the macros' places, the supply grid and the set of hand-off views
+are those of release 1.1. The changes that the chip sees are listed below,
+release 1.1 from run 16 and release 1.2 from run 20.
+
+======================================  ======================  ======================
+Item                                    Release 1.1             Release 1.2
+======================================  ======================  ======================
+``cp_error`` bit 0                      strobe overrun          strobe fault: overrun
+                                                                or out-of-sequence
+                                                                strobe
+pins and LEF abstract                   release 1.0             unchanged; the LEF
+                                                                differs only in its
+                                                                generated first line
+SS and FF Liberty views                 release 1.1             renewed from the new
+                                                                layout
+power on the workload                   68.1 mW                 68.5 mW
+supply current at 0.70 V                about 97 mA             about 98 mA
+static IR drop, worse rail              1.47 percent (10.3 mV)  1.51 percent (10.6 mV)
+IR drop left to the chip's levels       1.53 percent            1.49 percent
+scan chains                             20 of 434 to 869        20 of 442 to 873
+                                        flip-flops              flip-flops, 104 of
+                                                                them spare
+======================================  ======================  ======================
+
+A system that sends strobes with a gap in the symbol count, or that starts
+the count at an arbitrary symbol after each reset, sees bit 0 set where
+release 1.1 left it clear. The first strobe after a reset never sets it.
+Scan shift loads the register that holds the previous strobe's symbol, so
+``rst_n`` must be asserted after a scan test and before the first strobe.
+The spare flip-flops sit on the chains of their clock domains, so the chain
+lengths and the order along each chain changed, and test patterns must be
+made again from the release 1.2 netlist. The Liberty views carry new port
+arcs from the new tree, and the chip's timing must be run again with them.

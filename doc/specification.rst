@@ -582,7 +582,12 @@ pins. At full activity the grid macros take 4.0 mW each and the weight macros
 the whole block, about 104 mA at 0.70 V. The limit of 3 percent is 21 mV on
 each rail, and the sign-off IR check measured 10.2 mV (1.46 percent) with the
 macros' stated power (sign-off run 9; 9.9 mV in run 11). This figure rests on typical-only SRAM
-views and is an estimate.
+views and is an estimate. Release 1.1 measured 10.3 mV (run 16) and the base
+of release 1.2 10.6 mV (run 20). Their worst points lie where the grid is
+thinnest under a load that placement moved there: the top rows of the layer 0
+channel above the last M6 strap, where the ``ul_in_data`` input buffers drive
+the pass-through wires, and the clock root, beside which the combiner now
+sits (run 17).
 
 12 Budgets
 ==========
@@ -676,6 +681,8 @@ synthesized cells, release 1.1     51,136 and 10 macros, 277       run 14, trial
                                    inferred clock gates
 instances after the ECO stage,     62,008 without taps or fill     sign-off run 15
 release 1.1
+instances after the ECO stage,     64,345 without taps or fill,    sign-off run 20
+release 1.2 base                   1,196 of them spare cells
 =================================  ==============================  ==================
 
 The placed count is 21 percent over the estimate of 52,000 instances, like for
