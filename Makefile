@@ -103,7 +103,7 @@ signoff: eco views eco-layout eco-views
 # ============================================================================
 
 .PHONY: all ci
-all: eco views check-floorplan
+all: eco views eco-layout eco-views check-floorplan
 
 ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
     check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
