@@ -504,22 +504,24 @@ remain the block's sign-off constraints and are not handed off.
 ``make check-handoff-sdc`` times ``bpm.v`` with the SPEF of each corner,
 once with the sign-off SDC and once with the stand-alone file, each in a
 session of its own, and compares the slack at every endpoint and input.
-The results on the release 1.1 layout (``runs/016``) are given below, in
-ps.
+The results on the changed layout of release 1.2 (run 19, the same layout
+as runs 20 and 21) are given below, in ps.
 
 ===========  ==================  ==================  ===========================
 Mode and     Worst setup,        Worst hold,         Endpoints and inputs
 corner       both files          both files          compared, largest change
 ===========  ==================  ==================  ===========================
-func, SS     +61.8               +27.8               35,450, 0.0005 ps
-func, FF     +285.9              +10.1               35,450, 0.0001 ps
-shift, SS    +2557.4             +34.6               35,455, 0.0002 ps
-shift, FF    +2681.9             +11.4               35,455, 0.0002 ps
+func, SS     +97.2               +30.8               35,553, 0.0005 ps
+func, FF     +302.1              +9.6                35,553, 0.0005 ps
+shift, SS    +2037.4             +34.1               35,558, 0.0000 ps
+shift, FF    +2436.7             +10.7               35,558, 0.0002 ps
 ===========  ==================  ==================  ===========================
 
-No object was left unmatched by either file. In shift mode 31,581
+No object was left unmatched by either file. In shift mode 31,639
 endpoints are unconstrained under both files, because scan enable holds
-every functional D input off. A 5 ps change of the ``rst_n`` input delay
+every functional D input off. In functional mode one endpoint is
+unconstrained under both, the D pin of the first ``ul_rst_n`` synchronizer
+stage. A 5 ps change of the ``rst_n`` input delay
 in a copy of ``bpm_func_ss.sdc`` fails the comparison
 (``make check-handoff-sdc-fault``).
 
@@ -570,30 +572,31 @@ computed rows follow from the rows above them.
 =======================================  ========================  ======================
 Figure                                   Value                     Run
 =======================================  ========================  ======================
-sign-off verdict                         SIGNOFF PASS (release)    runs/016
-worst setup slack, both modes, SS        +69.6 ps                  runs/016
-worst hold slack, both modes, SS and FF  +5.5 ps                   runs/016
-insertion at SS, clk_core                331.7 ps                  runs/016
-insertion at SS, clk_half                335.6 ps                  runs/016
-insertion at SS, clk_quarter             326.7 ps                  runs/016
-insertion at SS, ul_clk                  238.3 ps                  runs/016
-skew at crossing registers, clk_core     23.9 ps (clk_half),       runs/016
-to the divided clocks, SS                22.4 ps (clk_quarter)
-skew within clk_half, macros included    52.5 ps                   runs/016
-power on the workload                    68.1 mW, of which the     runs/016
+sign-off verdict, base and change order  SIGNOFF PASS (release)    runs/021
+worst setup slack, both modes, SS        +105.4 ps                 runs/020, runs/021
+worst hold slack, both modes, SS and FF  +7.9 ps                   runs/020, runs/021
+insertion at SS, clk_core                339.9 ps                  runs/020
+insertion at SS, clk_half                339.2 ps                  runs/020
+insertion at SS, clk_quarter             343.1 ps                  runs/020
+insertion at SS, ul_clk                  279.8 ps                  runs/020
+skew at crossing registers, clk_core     15.7 ps (clk_half),       runs/020
+to the divided clocks, SS                26.6 ps (clk_quarter)
+skew within clk_half, macros included    57.9 ps                   runs/020
+power on the workload                    68.5 mW, of which the     runs/020
                                          macros take 49.7 mW
-supply current at 0.70 V                 about 97 mA               computed
-static IR drop, worse rail, from the     1.47 percent (10.3 mV)    runs/016
+supply current at 0.70 V                 about 98 mA               computed
+static IR drop, worse rail, from the     1.51 percent (10.6 mV)    runs/020
 M9 pins
-IR drop left to the chip's levels        1.53 percent (10.7 mV)    computed from 3 percent
-placed instances without taps or fill    62,008                    runs/016
-DRC windows judged in one run            140 of 696                runs/016
-DRC windows judged over four draws of    290 of 696                runs/012, runs/013
-release 1.0
-scan chains                              20 of 743 to 869          runs/002
+IR drop left to the chip's levels        1.49 percent (10.4 mV)    computed from 3 percent
+placed instances without taps or fill    64,345, 1,196 of them     runs/020
+                                         spare cells
+DRC windows judged in one run            140 of 696                runs/021
+DRC windows of the change order's        6 of 6 over two draws     runs/021
+wires judged                             (default and seed 2)
+scan chains                              20 of 442 to 873          runs/018
                                          flip-flops
-strobe to first egress word              8 clk_quarter cycles      runs/016, workload
-symbol egress, first to last word        6,551 clk_quarter cycles  runs/016, workload
+strobe to first egress word              8 clk_quarter cycles      runs/021, workload
+symbol egress, first to last word        6,551 clk_quarter cycles  runs/021, workload
 =======================================  ========================  ======================
 
 10 Changes in release 1.1
