@@ -20,3 +20,8 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 014,working tree of a16946e to 4ee7115 (trials A to E),eco (flow figures),100.2,0,10.3,,0,61169,10418.2,trial E chosen: clock gating; chains by clock leaf; no hold repair on global routes
 015,4ee7115 (clean clone),eco (whole sign-off with --record and own checks),69.6,0,5.5,0,0,62008,10453.4,SIGNOFF PASS; runs/signoff.csv renewed; pins of release 1.0
 016,e04dbc7 (clean clone),eco (whole sign-off with --release and own checks),69.6,0,5.5,0,0,62008,10453.4,SIGNOFF PASS under the release bars; release 1.1
+017,babde37 and e04dbc7 (builds of releases 1.0 and 1.1),ir (sign-off --only ir),,,,,,,,IR rise 1.33 to 1.47 percent traced to two spots: ul_in_data input buffers above the last M6 strap and the combiner at the clock root
+018,working tree of dbf87fb (trials A and B),eco (flow figures; partial sign-off of trial A),96.6,,9.6,,0,64345,10710.8,spare modules; trial A lost the strip modules (82 um); trial B keeps them (31.0 um)
+019,working tree of 40f9aef,strobe fault change order (whole sign-off of bpm_eco),105.4,0,7.9,0,0,64345,10710.8,29 passed; rebuilt and record failed before views and record existed; frozen 0/0/0/0 and 21 nets
+020,72fb8bd (clean clone),base and change order (whole sign-offs with --record and own checks),105.4,0,7.9,0,0,64345,10710.8,SIGNOFF PASS for both; records renewed; change order's own checks stopped at eco-paths (fixed in ec09d8a)
+021,d3fc3a8 (clean clone),base and change order (whole sign-offs with --release and own checks),105.4,0,7.9,0,0,64345,10710.8,SIGNOFF PASS for both under the release bars; every own check passed; release 1.2
