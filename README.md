@@ -137,15 +137,15 @@ No item is pending, so there is no `signoff/pending`.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` runs on a clean checkout in
-about 20 minutes (26.5 minutes on d3fc3a8, beside a sign-off run). It runs
-the sign-off command on the sources (lock, design, bench, coverage, mutants),
-the mutant check of the word-load assertion, the bench from random start
-states with its fault test, synthesis, floorplan, scan and placement, the
-equivalence of the placed netlist with the RTL, the early sign-off on the
-placed design, the floorplan check, the check of the clock gates' test
-enables and the fault tests of these checks and of the equivalence check. For
-the change order it runs the sign-off command's lock, design and bench checks
-on the patched copy, and shows the new bench run failing on the frozen RTL.
+about 23 minutes (23.1 minutes on fc8a92d). It runs the sign-off command on
+the sources (lock, design, bench, coverage, mutants), the mutant check of the
+word-load assertion, the bench from random start states with its fault test,
+synthesis, floorplan, scan and placement, the equivalence of the placed
+netlist with the RTL, the early sign-off on the placed design, the floorplan
+check, the check of the clock gates' test enables and the fault tests of
+these checks and of the equivalence check. For the change order it runs the
+sign-off command's lock, design and bench checks on the patched copy, and
+shows the new bench run failing on the frozen RTL.
 
 | Command | Result |
 |---|---|
