@@ -77,7 +77,8 @@
    "+test=overrun",
    "+test=passthrough",
    "+test=resets",
-   "+test=reset_min"
+   "+test=reset_min",
+   "+test=sequence"
   ]
  },
  "spec": "doc/specification.rst",

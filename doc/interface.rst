@@ -253,7 +253,13 @@ not the first after a reset.
 Symbols are numbered by a 4-bit running count, modulo 16, which the U-plane
 source, the C-plane source and the IFFT share. It is not the O-RAN symbol ID.
 The block takes the number from ``eg_symbol`` at every strobe, and a strobe's
-symbol is normally the previous strobe's plus one.
+symbol is normally the previous strobe's plus one. A strobe whose symbol is
+not the previous strobe's plus one, modulo 16, is out of sequence. It sets
+error bit 0 and is otherwise taken like any other strobe. The previous strobe
+is the last one sampled since the reset, whether it started a sweep, was
+remembered or was dropped. The first strobe after a reset is never out of
+sequence. Scan shift loads the previous strobe's symbol with chain data, so
+``rst_n`` must be asserted after a scan test and before the first strobe.
 
 A strobe for symbol S starts the sweep of S. The sweep ends when its last
 subcarrier has been issued. Its end frees the section slot of S and ends the
@@ -385,6 +391,11 @@ below, or that the order is free.
 | strobe while another is        | Dropped, error bit 0.                                      |
 | remembered                     |                                                            |
 +--------------------------------+------------------------------------------------------------+
+| strobe out of sequence         | Taken as the other rows of this table give, and error bit  |
+| (section 7)                    | 0 is set. A strobe that is ignored sets nothing. If it     |
+|                                | also overruns or is dropped, that is one event and the bit |
+|                                | is set once.                                               |
++--------------------------------+------------------------------------------------------------+
 | strobe during the grid clear   | Remembered without an error, and its sweep starts when the |
 | after a reset                  | clear is done. A second strobe during the clear is dropped |
 |                                | with error bit 0.                                          |
@@ -439,8 +450,9 @@ flags. Both outputs change only on clk_quarter edges, follow an event within
 ===  ===============  ===========================================================
 Bit  Name             Set by
 ===  ===============  ===========================================================
-0    strobe overrun   a strobe during a sweep, or while another strobe is
-                      remembered
+0    strobe fault     a strobe during a sweep or while another strobe is
+                      remembered (overrun), or a strobe out of sequence
+                      (section 7)
 1    record dropped   a section record for a slot that already holds 32, with a
                       bad PRB range, or for the swept or an earlier symbol
 2    U-plane framing  a beat outside a section, a first beat inside an open

@@ -35,7 +35,7 @@ package bpm_model_pkg;
   localparam logic [3:0] OUTPUT_SHIFT_RESET = 4'd2;
 
   // cp_error bits
-  localparam int ERROR_OVERRUN = 0;
+  localparam int ERROR_STROBE  = 0;
   localparam int ERROR_RECORD  = 1;
   localparam int ERROR_FRAMING = 2;
   localparam int ERROR_PACKET  = 3;
@@ -306,6 +306,16 @@ package bpm_model_pkg;
       end
       words[subcarrier] = egress_word(samples, vectors, output_shift);
     end
+  endfunction
+
+  // ==========================================================================
+  // Strobe sequence
+  // ==========================================================================
+  // The previous strobe is the last one sampled since the reset, whether it
+  // started a sweep, was remembered or was dropped.
+  function automatic bit strobe_out_of_sequence(bit previous_valid, logic [3:0] previous_symbol,
+                                                logic [3:0] symbol);
+    return previous_valid && symbol != previous_symbol + 4'd1;
   endfunction
 
   // ==========================================================================

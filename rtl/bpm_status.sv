@@ -20,7 +20,7 @@ module bpm_status (
   input  logic        packet_error,
   input  logic        status_clear,
 
-  // Strobe overrun, held four core cycles (clk_core)
+  // Strobe fault, held four core cycles (clk_core)
   input  logic        overrun,
 
   output logic [15:0] cp_drop_count,

@@ -120,11 +120,21 @@ module bpm_sweep
     end
   end
 
-  // Overrun pulse, held four core cycles so that one clk_quarter edge sees it
+  // ==========================================================================
+  // Strobe fault
+  // ==========================================================================
+  // An overrun and an out-of-sequence symbol share error bit 0. The pulse and
+  // its port keep the overrun names, which the layout ECO matches.
+
+  logic out_of_sequence;
+
+  assign out_of_sequence = expected_valid && strobe_symbol != expected_symbol;
+
+  // Fault pulse, held four core cycles so that one clk_quarter edge sees it
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       overrun_count <= 3'd0;
-    end else if (strobe_event && (sweep_active || pending)) begin
+    end else if (strobe_event && (sweep_active || pending || out_of_sequence)) begin
       overrun_count <= 3'd4;
     end else if (overrun_count != 3'd0) begin
       overrun_count <= overrun_count - 3'd1;
