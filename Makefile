@@ -5,13 +5,14 @@
 # make place     synthesis, floorplan, scan and placement
 # make bench     the top-level testbench in the simulator
 # make model     the Murphi models of the grid ordering (outside CI)
-# make signoff   every stage to GDS, the whole sign-off and the own checks
+# make signoff   every stage to GDS, the whole sign-off of both speed grades
+#                and the own checks
 
 SHELL         := /bin/bash
 .DEFAULT_GOAL := all
 
 # The ECO stage gives the final layout that sign-off, the checks and the
-# views read.
+# views read. One layout serves both speed grades.
 FINAL_STAGE = 8_eco
 VIEWS_DB    = $(BPM_BUILD)/$(FINAL_STAGE).odb
 VIEWS_GDS   = $(BPM_BUILD)/$(FINAL_STAGE).gds
@@ -23,38 +24,49 @@ include flow/pictures.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/layout.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
+# signoff/bpm.toml judges the layout at 1105.92 MHz and signoff/bpm_1228.toml
+# the same layout at 1228.8 MHz.
 
 SIGNOFF        := signoff
-SIGNOFF_CONFIG     := signoff/bpm.toml
-SIGNOFF_ECO_CONFIG := signoff/bpm_eco.toml
-SIGNOFF_OUT        := build/signoff
-SIGNOFF_CORES      ?= 8
+SIGNOFF_CONFIG      := signoff/bpm.toml
+SIGNOFF_1228_CONFIG := signoff/bpm_1228.toml
+SIGNOFF_OUT         := build/signoff
+SIGNOFF_CORES       ?= 8
 
-# Checks that need only the sources
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+# The faster grade's design description: design.json with its clocks
+GRADE_DESIGN := build/grades/bpm_1228/design.json
+
+$(GRADE_DESIGN): design.json signoff/bpm_1228.limits.toml scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json signoff/bpm_1228.limits.toml $@
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
+# Checks that need only the sources. Coverage and mutants do not depend on
+# the clock, so the faster grade runs its design and bench checks, its
+# workload at its own period included.
+SIGNOFF_SOURCE_CHECKS      ?= lock,design,bench,coverage,mutants
+SIGNOFF_1228_SOURCE_CHECKS ?= lock,design,bench
 
 .PHONY: signoff-source
-signoff-source:
+signoff-source: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_SOURCE_CHECKS) \
 	  --out $(SIGNOFF_OUT)/source
+	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_1228_SOURCE_CHECKS) \
+	  --out $(SIGNOFF_OUT)/source_1228
 
-# The change order's copy: lock, design and bench on the patched RTL
-.PHONY: signoff-eco-source
-signoff-eco-source: eco-src
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
-	  --out $(SIGNOFF_OUT)/eco_source
-
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, at each grade
 .PHONY: early
-early: $(BPM_BUILD)/4_place.odb
+early: $(BPM_BUILD)/4_place.odb $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BPM_BUILD)/4_place.def \
 	  --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) --early $(BPM_BUILD)/4_place.def \
+	  --out $(SIGNOFF_OUT)/early_1228
 
 # ============================================================================
 # Equivalence of the placed netlist
@@ -75,26 +87,32 @@ equiv-placed: $(BPM_BUILD)/4_place.odb
 # RECORD=1 renews runs/signoff.csv from the run, and RELEASE=1 applies the
 # release bars, under which nothing may stand open. The sign-off refuses the
 # two together, because a release is judged against a committed record.
-SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# RELEASE_1228=0 judges the faster grade without the release bars, for a
+# grade that stands open.
+SIGNOFF_FLAGS      = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_1228_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),$(if $(filter 0,$(RELEASE_1228)),,--release))
 
-.PHONY: signoff signoff-run signoff-eco-run
-signoff-run: eco
+.PHONY: signoff signoff-run signoff-1228-run
+signoff-run: eco views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D stages=$(BPM_BUILD) $(SIGNOFF_FLAGS)
 
-# The change order's configuration reads the base's final database as the
-# start of its frozen table.
-signoff-eco-run: eco-layout eco-synth eco-views eco-src
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-1228-run: eco views $(GRADE_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) -D stages=$(BPM_BUILD) $(SIGNOFF_1228_FLAGS)
 
-# The own checks of both layouts run two at a time, after both sign-off
-# runs, since the path table and the hold classes read their parasitics.
+# The own checks run two at a time, after both sign-off runs, since the path
+# tables and the hold classes read their parasitics. The checks that read
+# the functional constraints or a sign-off run are made at each grade.
 .PHONY: own-checks
-own-checks: checks eco-checks mutant-phase bench-random
+own-checks: checks grade-checks-1228 mutant-phase bench-random
 
-signoff: eco views eco-layout eco-views
+.PHONY: grade-checks-1228
+grade-checks-1228:
+	@$(MAKE) --no-print-directory grade-checks GRADE=_1228
+
+signoff: eco views
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-eco-run || status=1; \
+	$(MAKE) signoff-1228-run || status=1; \
 	$(MAKE) -j 2 --output-sync=recurse own-checks || status=1; \
 	exit $$status
 
@@ -103,8 +121,8 @@ signoff: eco views eco-layout eco-views
 # ============================================================================
 
 .PHONY: all ci
-all: eco views eco-layout eco-views check-floorplan
+all: eco views check-floorplan
 
 ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
     check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
-    signoff-eco-source eco-bench-fault
+    check-grade-sdc check-grade-sdc-fault

@@ -1,8 +1,11 @@
 # ============================================================================
 # bpm_flow.sdc  Constraints for synthesis, placement and routing
 # ============================================================================
-# Times in ps, capacitances in fF. Both modes at once: scan_mode and scan_en
-# are left free, so that repair also sees the shift paths and pads their hold.
+# Times in ps, capacitances in fF. The flow closes the one layout at the
+# faster grade, 1228.8 MHz, whose periods bind every bar that scales; the
+# 1105.92 MHz grade is signed off on the same layout. Both modes at once:
+# scan_mode and scan_en are left free, so that repair also sees the shift
+# paths and pads their hold.
 # The flow sources this file again once the clock tree is built, and the port
 # delays then follow the tree's mean arrival.
 
@@ -10,8 +13,8 @@
 # Clocks
 # ============================================================================
 
-# clk_core
-create_clock -name clk_core -period 904.22 [get_ports clk_core]
+# clk_core, at the 1228.8 MHz grade (10 x 122.88 MHz)
+create_clock -name clk_core -period 813.80 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 

@@ -15,19 +15,22 @@ VIEWS_STAGE := $(FLOW_COMMON) flow/stages/9_views.tcl $(VIEWS_DB)
 
 VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/,bpm.lef bpm.v bpm_physical.v bpm_pins.csv bpm_ss.spef \
                    bpm_ff.spef)
-VIEWS_LIBERTY := $(addprefix $(VIEWS_DIR)/,bpm_ss.lib bpm_tt.lib bpm_ff.lib)
+VIEWS_LIBERTY := $(addprefix $(VIEWS_DIR)/,bpm_ss.lib bpm_tt.lib bpm_ff.lib \
+                   bpm_1228_ss.lib bpm_1228_tt.lib bpm_1228_ff.lib)
 VIEWS_COPIES  := $(VIEWS_DIR)/bpm.gds
-VIEWS_MODES   := func shift
+# Each grade has its functional constraints; scan shift is the same in both.
+VIEWS_MODES   := func func_1228 shift
 VIEWS_CORNERS := ss ff
 VIEWS_HANDOFF := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                    $(VIEWS_DIR)/bpm_$(mode)_$(corner).sdc))
 
-# $(call views_stage,PART) runs the views stage for one part and keeps its
-# log. Only the timing views read the constraints.
-views_stage = @mkdir -p $(BPM_LOGS) && $(FLOW_ENV) SDC_FILE=$(VIEWS_SDC) FLOW_STAGE=9_views \
-              VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) $(PNR) flow/lib/run.tcl \
-              > $(BPM_LOGS)/9_views_$(1).log 2>&1 < /dev/null \
-              || (tail -n 40 $(BPM_LOGS)/9_views_$(1).log; exit 1)
+# $(call views_stage,PART,NAME,SDC) runs the views stage for one part and
+# keeps its log. Only the timing views read the constraints: NAME is the
+# view's name and SDC its grade's constraints.
+views_stage = @mkdir -p $(BPM_LOGS) && $(FLOW_ENV) SDC_FILE=$(if $(3),$(3),$(VIEWS_SDC)) FLOW_STAGE=9_views \
+              VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) VIEWS_NAME=$(2) \
+              $(PNR) flow/lib/run.tcl > $(BPM_LOGS)/9_views_$(if $(2),$(2),$(1)).log 2>&1 < /dev/null \
+              || (tail -n 40 $(BPM_LOGS)/9_views_$(if $(2),$(2),$(1)).log; exit 1)
 
 # ============================================================================
 # Constraints for the timing views
@@ -36,7 +39,11 @@ views_stage = @mkdir -p $(BPM_LOGS) && $(FLOW_ENV) SDC_FILE=$(VIEWS_SDC) FLOW_ST
 # the copy leaves the port drivers out. It fails if there was none to remove
 # or one is left.
 
+VIEWS_SDC_1228 ?= $(BPM_BUILD)/bpm_func_1228_views.sdc
+
 $(VIEWS_SDC): constraints/bpm_func.sdc
+$(VIEWS_SDC_1228): constraints/bpm_func_1228.sdc
+$(VIEWS_SDC) $(VIEWS_SDC_1228):
 	@mkdir -p $(@D)
 	@grep -q '^[[:space:]]*set_driving_cell' $< || (echo "views: no set_driving_cell in $<"; exit 1)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
@@ -53,6 +60,11 @@ $(VIEWS_LAYOUT) &: $(VIEWS_STAGE)
 $(VIEWS_DIR)/bpm_%.lib: $(VIEWS_STAGE) $(VIEWS_SDC) $(VIEWS_DIR)/bpm_ss.spef $(VIEWS_DIR)/bpm_ff.spef
 	$(call views_stage,$*)
 	@grep -h "^views: " $(BPM_LOGS)/9_views_$*.log
+
+# The 1228.8 MHz grade's views; the shorter stem makes this rule win.
+$(VIEWS_DIR)/bpm_1228_%.lib: $(VIEWS_STAGE) $(VIEWS_SDC_1228) $(VIEWS_DIR)/bpm_ss.spef $(VIEWS_DIR)/bpm_ff.spef
+	$(call views_stage,$*,bpm_1228_$*,$(VIEWS_SDC_1228))
+	@grep -h "^views: " $(BPM_LOGS)/9_views_bpm_1228_$*.log
 
 $(VIEWS_DIR)/bpm.gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
@@ -86,6 +98,11 @@ $(VIEWS_DIR)/bpm_func_%.sdc: constraints/bpm_func.sdc $(HANDOFF_SCRIPTS) $(VIEWS
                              $(VIEWS_DIR)/bpm_%.spef
 	$(call handoff_sdc,func,$*)
 	@grep -h "^handoff: " $(BPM_LOGS)/handoff_func_$*.log
+
+$(VIEWS_DIR)/bpm_func_1228_%.sdc: constraints/bpm_func_1228.sdc $(HANDOFF_SCRIPTS) $(VIEWS_DIR)/bpm.v \
+                                  $(VIEWS_DIR)/bpm_%.spef
+	$(call handoff_sdc,func_1228,$*)
+	@grep -h "^handoff: " $(BPM_LOGS)/handoff_func_1228_$*.log
 
 $(VIEWS_DIR)/bpm_shift_%.sdc: constraints/bpm_shift.sdc $(HANDOFF_SCRIPTS) $(VIEWS_DIR)/bpm.v \
                               $(VIEWS_DIR)/bpm_%.spef
@@ -159,10 +176,12 @@ check-handoff-sdc-fault: $(VIEWS_DIR)/bpm_func_ss.sdc $(SLACK_SCRIPTS)
 # ============================================================================
 # Committed views
 # ============================================================================
-# The abstract, the slow and fast Liberty and the pin order are committed in
-# views/, and sign-off holds each equal to the one just built.
+# The abstract, the slow and fast Liberty of each grade and the pin order
+# are committed in views/, and sign-off holds each equal to the one just
+# built.
 
-RELEASE_VIEWS := $(addprefix $(VIEWS_DIR)/,bpm.lef bpm_ss.lib bpm_ff.lib bpm_pins.csv)
+RELEASE_VIEWS := $(addprefix $(VIEWS_DIR)/,bpm.lef bpm_ss.lib bpm_ff.lib bpm_1228_ss.lib \
+                   bpm_1228_ff.lib bpm_pins.csv)
 
 .PHONY: release-views
 release-views: $(RELEASE_VIEWS)
@@ -172,3 +191,30 @@ release-views: $(RELEASE_VIEWS)
 	done
 	@mkdir -p views
 	cp $(RELEASE_VIEWS) views/
+
+# ============================================================================
+# Abstract against the last release
+# ============================================================================
+# The block is a drop-in: its abstract must equal that of release 1.2 line
+# for line after the first, which names the source database. The fault run
+# moves one pin shape of a copy by 1 nm.
+LEF_RELEASE := d3fc3a8
+LEF_DIR     := $(BPM_BUILD)/checks/lef
+
+compare_lef = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(3) 2>&1
+
+.PHONY: check-lef check-lef-fault
+check-lef: $(VIEWS_DIR)/bpm.lef
+	@mkdir -p $(LEF_DIR)
+	@git show $(LEF_RELEASE):views/bpm.lef > $(LEF_DIR)/release.lef \
+	  || (echo "FAIL lef: no LEF of commit $(LEF_RELEASE)"; exit 1)
+	@$(call compare_lef,$(LEF_DIR)/release.lef,$(VIEWS_DIR)/bpm.lef,$(LEF_DIR)/diff.log) \
+	  || (head -n 20 $(LEF_DIR)/diff.log; echo "FAIL lef: the LEF differs from $(LEF_RELEASE)'s"; exit 1)
+	@echo "PASS lef: the LEF equals that of $(LEF_RELEASE) but for its first line"
+
+check-lef-fault: check-lef
+	@awk '!done && /^ *RECT / {$$2 += 0.001; done = 1} {print}' $(VIEWS_DIR)/bpm.lef > $(LEF_DIR)/fault.lef
+	@if cmp -s $(VIEWS_DIR)/bpm.lef $(LEF_DIR)/fault.lef; then echo "fault: no shape moved"; exit 1; fi
+	@if $(call compare_lef,$(LEF_DIR)/release.lef,$(LEF_DIR)/fault.lef,$(LEF_DIR)/fault.log); then \
+	  echo "fault: the LEF comparison passed a moved pin shape"; exit 1; fi
+	@echo "fault: the moved pin shape was caught"

@@ -5,7 +5,10 @@
 # prints FIGURE lines and ends on PASS or FAIL. Each NAME-fault target feeds
 # its check one bad input and fails unless the check fails on it.
 
-CHECK_DIR     ?= $(BPM_BUILD)/checks
+# GRADE names the speed grade of the checks that read the functional
+# constraints or a sign-off run: empty for 1105.92 MHz, _1228 for 1228.8 MHz.
+GRADE         ?=
+CHECK_DIR     ?= $(BPM_BUILD)/checks$(GRADE)
 CHECK_THREADS ?= 3
 
 # ============================================================================
@@ -26,7 +29,7 @@ CLOCKS_SPEF        ?= $(BPM_BUILD)/$(FINAL_STAGE).spef
 CLOCKS_MODE        ?= propagated
 SPARES_PLACED_DEF  ?= $(BPM_BUILD)/4_place.def
 SPARES_FINAL_DEF   ?= $(BPM_BUILD)/$(FINAL_STAGE).def
-CHECK_SDC          ?= constraints/bpm_func.sdc
+CHECK_SDC          ?= constraints/bpm_func$(GRADE).sdc
 
 # ============================================================================
 # Simulation file lists
@@ -476,11 +479,11 @@ check-spares-fault: scripts/check_spares.py
 # with the sign-off's parasitics of each corner, so that its figures stand
 # beside the sign-off's.
 
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/bpm
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/bpm$(GRADE)
 TABLE_DEF   ?= $(BPM_BUILD)/$(FINAL_STAGE).def
-TABLE_FILE  ?= doc/path_groups.rst
+TABLE_FILE  ?= doc/path_groups$(GRADE).rst
 TABLE_MODES := func shift
-MODE_SDC     = constraints/bpm_$(1).sdc
+MODE_SDC     = constraints/bpm_$(1)$(if $(filter func,$(1)),$(GRADE)).sdc
 
 TABLE_SETTINGS = CHECK_DEF=$(TABLE_DEF) CHECK_SIGNOFF=$(SIGNOFF_RUN)
 TABLE_SCRIPTS  = scripts/path_table.tcl scripts/path_document.tcl scripts/timing_setup.tcl
@@ -618,12 +621,52 @@ breakdown: scripts/breakdown.py
 	@echo "breakdown: $(BREAKDOWN_FILE)"
 
 # ============================================================================
+# Grade constraints
+# ============================================================================
+# The two grades' functional SDCs differ in the clk_core period alone, each
+# period is its locked limit, and the flow closes at the faster one. The
+# fault run scales the U-plane input budget of the faster grade by 0.9, the
+# draft's error that the design review found.
+
+GRADE_SDC_SCRIPT = python3 scripts/check_grade_sdc.py
+GRADE_SDC_FILES  = constraints/bpm_func.sdc signoff/bpm.limits.toml $(1) signoff/bpm_1228.limits.toml \
+                   constraints/bpm_flow.sdc
+GRADE_SDC_FAULT := $(CHECK_DIR)/fault/grade_sdc/bpm_func_1228.sdc
+
+.PHONY: check-grade-sdc check-grade-sdc-fault
+check-grade-sdc: scripts/check_grade_sdc.py
+	@mkdir -p $(CHECK_DIR)
+	@$(GRADE_SDC_SCRIPT) $(call GRADE_SDC_FILES,constraints/bpm_func_1228.sdc) > $(CHECK_DIR)/grade_sdc.log 2>&1; \
+	scripts/check_log.sh $(CHECK_DIR)/grade_sdc.log $$? grade_sdc_differing_commands \
+	  grade_sdc_base_period_ps grade_sdc_grade_period_ps grade_sdc_flow_period_ps
+
+check-grade-sdc-fault: scripts/check_grade_sdc.py
+	@mkdir -p $(dir $(GRADE_SDC_FAULT))
+	@sed -e 's/-max 810 $$uplane_inputs/-max 729 $$uplane_inputs/' constraints/bpm_func_1228.sdc > $(GRADE_SDC_FAULT)
+	@if cmp -s constraints/bpm_func_1228.sdc $(GRADE_SDC_FAULT); then echo "fault: not applied"; exit 1; fi
+	@if $(GRADE_SDC_SCRIPT) $(call GRADE_SDC_FILES,$(GRADE_SDC_FAULT)) > $(CHECK_DIR)/grade_sdc_fault.log 2>&1; then \
+	  echo "fault: the grade check passed a scaled port budget"; exit 1; fi
+	@grep -m 1 '^FAIL grade_sdc differs beyond the clk_core period' $(CHECK_DIR)/grade_sdc_fault.log \
+	  || (echo "fault: the grade check failed otherwise"; tail -n 5 $(CHECK_DIR)/grade_sdc_fault.log; exit 1)
+	@echo "fault: the scaled port budget was caught"
+
+# ============================================================================
 # All checks
 # ============================================================================
+# checks judges the layout at 1105.92 MHz and every check that does not
+# depend on the clock. grade-checks GRADE=_1228 repeats at the faster grade
+# those that read the functional constraints or a sign-off run: the tree's
+# skew and insertion, the path table (doc/path_groups_1228.rst) and the hold
+# classes. The stand-alone constraints of both grades are compared by
+# check-handoff-sdc.
 
 .PHONY: checks checks-fault
 checks: check-gates check-dividers check-fourstate check-scan check-shift-clocks check-slvt check-clocks check-spares \
-        path-table hold-classes check-handoff-sdc
+        path-table hold-classes check-handoff-sdc check-grade-sdc check-lef
+
+.PHONY: grade-checks
+grade-checks: check-clocks path-table hold-classes
 checks-fault: check-gates-fault check-dividers-fault check-fourstate-fault check-scan-fault check-shift-clocks-fault \
               check-slvt-fault check-clocks-fault check-trunk-fault check-spares-fault path-table-fault \
-              hold-classes-fault hold-classes-class-fault check-handoff-sdc-fault
+              hold-classes-fault hold-classes-class-fault check-handoff-sdc-fault check-lef-fault \
+              check-grade-sdc-fault

@@ -144,7 +144,7 @@ close $source_channel
 # Stand-alone file
 # ============================================================================
 
-set mode_names   {func functional shift "scan shift"}
+set mode_names   {func "functional (1105.92 MHz)" func_1228 "functional (1228.8 MHz)" shift "scan shift"}
 set corner_names {ss slow ff fast}
 set title [format "%s  Stand-alone %s constraints, %s corner" [file tail $out_file] \
   [dict get $mode_names $mode] [dict get $corner_names $corner]]

@@ -1,6 +1,7 @@
 # ============================================================================
-# bpm.toml  Sign-off configuration of the bpm block
+# bpm.toml  Sign-off configuration of the bpm block at 1105.92 MHz
 # ============================================================================
+# signoff/bpm_1228.toml judges the same layout at the 1228.8 MHz grade.
 
 include = "signoff/bpm.limits.toml"
 design  = "design.json"
@@ -78,5 +79,21 @@ workload = "test=workload"
 # ============================================================================
 # Committed views
 # ============================================================================
-# The committed views are those of the change order's layout, which is what
-# is handed over, and signoff/bpm_eco.toml holds them to its build.
+# The committed views, made by make release-views, equal the ones just built
+# from this layout. The abstract and the pin order serve both grades.
+
+[[rebuilt]]
+committed = "views/bpm.lef"
+built     = "$stages/views/bpm.lef"
+
+[[rebuilt]]
+committed = "views/bpm_ss.lib"
+built     = "$stages/views/bpm_ss.lib"
+
+[[rebuilt]]
+committed = "views/bpm_ff.lib"
+built     = "$stages/views/bpm_ff.lib"
+
+[[rebuilt]]
+committed = "views/bpm_pins.csv"
+built     = "$stages/views/bpm_pins.csv"

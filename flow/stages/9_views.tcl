@@ -190,6 +190,11 @@ set ::clock_tree_built 1
 read_strict_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$part -cell_name $design $views_dir/${design}_$part.lib
-stamp_view $views_dir/${design}_$part.lib "/*" " */"
-puts "views: ${design}_$part.lib written"
+# VIEWS_NAME names the view of a speed grade other than the base one.
+set view_name ${design}_$part
+if {[info exists ::env(VIEWS_NAME)] && $::env(VIEWS_NAME) ne ""} {
+  set view_name $::env(VIEWS_NAME)
+}
+write_timing_model -library_name $view_name -cell_name $design $views_dir/$view_name.lib
+stamp_view $views_dir/$view_name.lib "/*" " */"
+puts "views: $view_name.lib written from [file tail $::env(SDC_FILE)]"

@@ -1,70 +1,52 @@
 # ============================================================================
-# bpm_eco.toml  Sign-off of the strobe fault change order
+# bpm_1228.toml  Sign-off configuration of the bpm block at 1228.8 MHz
 # ============================================================================
+# The same layout as signoff/bpm.toml, at the faster grade: only the
+# functional SDC and the design description differ. The design description
+# is design.json with the grade's clock periods, written by
+# scripts/grade_design.py (make grade-design), so that the workload run and
+# the power analysis take the grade's clock.
 
-include = "signoff/bpm.limits.toml"
-name    = "bpm_eco"
-design  = "build/eco/design.json"
+name    = "bpm_1228"
+include = "signoff/bpm_1228.limits.toml"
+design  = "build/grades/bpm_1228/design.json"
 
 # ============================================================================
 # Views
 # ============================================================================
-# The layout is the routed base with the change order made in metal. The
-# synthesized netlist is that of the patched RTL, which is never laid out.
+
+# The stage folder is a variable so that a run of the flow in another folder
+# can be judged with -D stages=FOLDER.
 [vars]
-base  = "build/bpm"
-stage = "build/eco/bpm"
+stages = "build/bpm"
 
 [files]
-synth = "$stage/1_synth.v"
-def   = "$stage/10_strobe_fault.def"
-gds   = "$stage/10_strobe_fault.gds"
-
-# ============================================================================
-# Base layers
-# ============================================================================
-[frozen]
-start  = "$base/8_eco.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change order on the routed base of release 1.2: spare cells are connected, no cell is added, moved or resized, and fill stays"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Twelve nets gain or change a pin (eight symbol bits, the valid bit, the
-# inverted strobe event, the start net and the module's tie net) and nine
-# are new.
-[[goal]]
-figure = "nets_rerouted"
-max    = 21
+synth = "$stages/1_synth.v"
+def   = "$stages/8_eco.def"
+gds   = "$stages/8_eco.gds"
 
 # ============================================================================
 # Modes
 # ============================================================================
+
 [[mode]]
 name = "func"
-sdc  = ["constraints/bpm_func.sdc"]
+sdc  = ["constraints/bpm_func_1228.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/bpm_shift.sdc"]
 
 # ============================================================================
+# Ports
+# ============================================================================
+# Port budgets are all in the included limits.
+
+# ============================================================================
 # Macros
 # ============================================================================
+# The platform ships no usable model of either SRAM.
+
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
@@ -76,6 +58,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # ============================================================================
 # Scan
 # ============================================================================
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -85,6 +68,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # ============================================================================
 # Crossings
 # ============================================================================
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ul_rst_n"]
@@ -93,27 +77,28 @@ reason = "asynchronous pass-through reset from outside the block, taken by a two
 # ============================================================================
 # Power
 # ============================================================================
+
 [power]
 workload = "test=workload"
 
 # ============================================================================
 # Committed views
 # ============================================================================
-# The committed views are those of the changed layout, made by
-# make eco-release-views. Its LEF equals release 1.1's but for the first
-# line, which names the source database (make eco-lef).
+# The committed views, made by make release-views, equal the ones just built
+# from this layout. The abstract and the pin order serve both grades.
+
 [[rebuilt]]
 committed = "views/bpm.lef"
-built     = "$stage/views/bpm.lef"
+built     = "$stages/views/bpm.lef"
 
 [[rebuilt]]
-committed = "views/bpm_ss.lib"
-built     = "$stage/views/bpm_ss.lib"
+committed = "views/bpm_1228_ss.lib"
+built     = "$stages/views/bpm_1228_ss.lib"
 
 [[rebuilt]]
-committed = "views/bpm_ff.lib"
-built     = "$stage/views/bpm_ff.lib"
+committed = "views/bpm_1228_ff.lib"
+built     = "$stages/views/bpm_1228_ff.lib"
 
 [[rebuilt]]
 committed = "views/bpm_pins.csv"
-built     = "$stage/views/bpm_pins.csv"
+built     = "$stages/views/bpm_pins.csv"
