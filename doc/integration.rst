@@ -7,7 +7,8 @@ Broomedge-BPM integration notes
 
 Broomedge-BPM is one slice of the downlink beam and PRB mapper. The baseband
 chip holds 32 slices, each a flat ASAP7 block of 282.96 x 237.60 um with ten
-SRAM macros, running at 1105.92 MHz. U-plane beats and a C-plane stream
+SRAM macros. One layout is signed off at two speed grades, with clk_core at
+1105.92 MHz or 1228.8 MHz (section 3.1). U-plane beats and a C-plane stream
 enter on the west edge, egress words leave for the IFFT on the east edge,
 and an unrelated 288-bit uplink bus passes from the north edge to the south
 edge through a strip of about 30 um at the west end. Function, registers and
@@ -153,6 +154,30 @@ Pin           Frequency    Period (ns)  Setup / hold (ps)   Mode   Source and re
 ``scan_clk``  200 MHz      5.0          150 / 10            shift  test controller, the only clock in
                                                                    shift, may be stopped in func
 ============  ===========  ===========  ==================  =====  ======================================
+
+From release 1.3 the block is also signed off at a faster speed grade, with
+clk_core at 1228.8 MHz (10 x 122.88 MHz) for a chip that takes the block as
+a drop-in. The grades use the same layout, pins and views but for the
+Liberty views and the stand-alone SDCs, which are listed below. Only the
+periods of clk_core and the divided clocks change. Every uncertainty and
+port budget of this document keeps its value in ps, and ul_clk and scan_clk
+are the same at both grades.
+
+============  ===========  ===========  ===========  =================================  =============================
+Grade         clk_core     clk_half     clk_quarter  Liberty views                      Stand-alone functional SDC
+              period (ns)  period (ns)  period (ns)
+============  ===========  ===========  ===========  =================================  =============================
+1105.92 MHz   0.90422      1.80845      3.6169       ``bpm_ss.lib``, ``bpm_tt.lib``,    ``bpm_func_ss.sdc``,
+                                                     ``bpm_ff.lib``                     ``bpm_func_ff.sdc``
+1228.8 MHz    0.81380      1.62760      3.25520      ``bpm_1228_ss.lib``,               ``bpm_func_1228_ss.sdc``,
+                                                     ``bpm_1228_tt.lib``,               ``bpm_func_1228_ff.sdc``
+                                                     ``bpm_1228_ff.lib``
+============  ===========  ===========  ===========  =================================  =============================
+
+The block's sign-off constraints of the two grades are
+``constraints/bpm_func.sdc`` and ``constraints/bpm_func_1228.sdc``, and both
+share the shift constraints. The multicycles of section 3.3 hold at both
+grades, with T the grade's clk_core period.
 
 3.2 Clocks the block derives
 ----------------------------
@@ -452,36 +477,42 @@ gates follow their functional enables.
 7 Hand-off views
 ================
 
-From release 1.2 the hand-off views are those of the change order's layout,
-which ``make eco-views`` builds into ``build/eco/bpm/views/``. ``make views``
-builds the same set from the base's final layout (its ECO stage) into
-``build/bpm/views/``. Each runs the flow first where its database is missing
-or out of date. The views and their uses are listed below.
+The hand-off views are those of the block's final layout (its ECO stage),
+which ``make views`` builds into ``build/bpm/views/``. It runs the flow first
+where the database is missing or out of date. From release 1.3 the one
+layout serves both speed grades, and only the Liberty views and the
+functional SDCs come in one set for each grade. The views and their uses are
+listed below.
 
-===================  =======================  ==========================================================
-View                 File                     Use and content
-===================  =======================  ==========================================================
-GDS                  ``bpm.gds``              chip stream-out and DRC. The whole layout with the standard
-                                              cells merged, each SRAM an empty cell because the kit has
-                                              no layout of it
-LEF                  ``bpm.lef``              chip floorplan and routing. Outline, signal pins, VDD and
-                                              VSS on the M9 straps, obstruction of M1 to M9
-Liberty              ``bpm_ss.lib``,          chip timing with the block as one cell, functional mode,
-                     ``bpm_tt.lib``,          at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-                     ``bpm_ff.lib``           0 C)
-logical netlist      ``bpm.v``                chip simulation, equivalence and flat timing. Verilog of
-                                              the final layout with the scan chains stitched, without
-                                              taps, fill and decaps
-physical netlist     ``bpm_physical.v``       chip LVS. The same netlist with the tap, fill and decap
-                                              cells kept
-SPEF                 ``bpm_ss.spef``,         parasitics of the final layout, with ``bpm.v`` for flat
-                     ``bpm_ff.spef``          chip timing
-SDC                  ``bpm_func_ss.sdc``,     stand-alone constraints of each mode and corner, for
-                     ``bpm_func_ff.sdc``,     ``bpm.v`` with the SPEF of the same corner
+===================  ==========================  ==========================================================
+View                 File                        Use and content
+===================  ==========================  ==========================================================
+GDS                  ``bpm.gds``                 chip stream-out and DRC. The whole layout with the standard
+                                                 cells merged, each SRAM an empty cell because the kit has
+                                                 no layout of it
+LEF                  ``bpm.lef``                 chip floorplan and routing. Outline, signal pins, VDD and
+                                                 VSS on the M9 straps, obstruction of M1 to M9
+Liberty              ``bpm_ss.lib``,             chip timing with the block as one cell, functional mode,
+                     ``bpm_tt.lib``,             at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+                     ``bpm_ff.lib``,             0 C). The ``bpm_1228_`` views are those of the 1228.8 MHz
+                     ``bpm_1228_ss.lib``,        grade
+                     ``bpm_1228_tt.lib``,
+                     ``bpm_1228_ff.lib``
+logical netlist      ``bpm.v``                   chip simulation, equivalence and flat timing. Verilog of
+                                                 the final layout with the scan chains stitched, without
+                                                 taps, fill and decaps
+physical netlist     ``bpm_physical.v``          chip LVS. The same netlist with the tap, fill and decap
+                                                 cells kept
+SPEF                 ``bpm_ss.spef``,            parasitics of the final layout, with ``bpm.v`` for flat
+                     ``bpm_ff.spef``             chip timing
+SDC                  ``bpm_func_ss.sdc``,        stand-alone constraints of each mode and corner, for
+                     ``bpm_func_ff.sdc``,        ``bpm.v`` with the SPEF of the same corner. The
+                     ``bpm_func_1228_ss.sdc``,   ``func_1228`` files are the functional mode of the
+                     ``bpm_func_1228_ff.sdc``,   1228.8 MHz grade
                      ``bpm_shift_ss.sdc``,
                      ``bpm_shift_ff.sdc``
-pin order            ``bpm_pins.csv``         every signal pin with its side, layer and position
-===================  =======================  ==========================================================
+pin order            ``bpm_pins.csv``            every signal pin with its side, layer and position
+===================  ==========================  ==========================================================
 
 Each Liberty view is written with its own corner loaded alone, from the
 functional constraints without the port driving cells. Its setup and hold
@@ -504,8 +535,8 @@ remain the block's sign-off constraints and are not handed off.
 ``make check-handoff-sdc`` times ``bpm.v`` with the SPEF of each corner,
 once with the sign-off SDC and once with the stand-alone file, each in a
 session of its own, and compares the slack at every endpoint and input.
-The results on the changed layout of release 1.2 (run 19, the same layout
-as runs 20 and 21) are given below, in ps.
+The results of release 1.2, on its changed layout (run 19, the same layout
+as runs 20 and 21), are given below in ps. Release 1.3 has no result yet.
 
 ===========  ==================  ==================  ===========================
 Mode and     Worst setup,        Worst hold,         Endpoints and inputs
@@ -525,11 +556,10 @@ stage. A 5 ps change of the ``rst_n`` input delay
 in a copy of ``bpm_func_ss.sdc`` fails the comparison
 (``make check-handoff-sdc-fault``).
 
-The abstract, the SS and FF Liberty views and the pin order are also
-committed in ``views/``. Each begins with a line that names its generator,
-``make eco-release-views`` copies them from a rebuilt
-``build/eco/bpm/views/``, and the change order's sign-off holds each equal to
-the rebuilt file.
+The abstract, the SS and FF Liberty views of each grade and the pin order
+are also committed in ``views/``. Each begins with a line that names its
+generator, ``make release-views`` copies them from a rebuilt
+``build/bpm/views/``, and the sign-off holds each equal to the rebuilt file.
 
 The pin order file begins with two comment lines, which name the script and
 the database that wrote it, and a header row. Pins run clockwise from the
@@ -566,7 +596,8 @@ power, IR          Figures come from the workload run of the testbench at the
 ==================
 
 The figures below were measured on the block, and each names the run that
-made it (records in ``runs/``). A release run replaces them here. The two
+made it (records in ``runs/``). They are the figures of release 1.2 at
+1105.92 MHz, and the release run of release 1.3 replaces them here. The two
 computed rows follow from the rows above them.
 
 =======================================  ========================  ======================
@@ -675,3 +706,67 @@ The spare flip-flops sit on the chains of their clock domains, so the chain
 lengths and the order along each chain changed, and test patterns must be
 made again from the release 1.2 netlist. The Liberty views carry new port
 arcs from the new tree, and the chip's timing must be run again with them.
+
+
+12 Changes in release 1.3
+=========================
+
+Release 1.3 is a new full set of masks. The strobe fault of release 1.2 is
+now in the RTL and so in the base layers, with the same outcomes at the
+ports (interface document, sections 7 and 10). The die, pins, pin order,
+supply grid and LEF abstract are those of release 1.2, and the block is
+signed off at 1105.92 MHz and at 1228.8 MHz from one layout (section 3.1).
+The changes that the chip sees are listed below.
+
+======================================  ======================  ======================
+Item                                    Release 1.2             Release 1.3
+======================================  ======================  ======================
+strobe fault                            metal-only change       in the base layers
+                                        order on the base
+speed grades                            1105.92 MHz             1105.92 MHz and
+                                                                1228.8 MHz
+Liberty views                           ``bpm_ss.lib``,         renewed, and the
+                                        ``bpm_ff.lib``          ``bpm_1228_`` views
+                                                                added
+stand-alone functional SDC              ``bpm_func_*.sdc``      renewed, and the
+                                                                ``bpm_func_1228_*.sdc``
+                                                                files added
+spare cells                             one module used         all unused
+======================================  ======================  ======================
+
+The layout is placed and routed again, so the chain lengths and the order
+along each chain may change. [Chain lengths of release 1.3: to be filled
+from its release run.] If the chains change, test patterns must be made
+again from the release 1.3 netlist. The Liberty views carry new port arcs
+from the new tree, and the chip's timing must be run again with them at the
+grade that the chip uses.
+
+13 Metal-only changes on this base
+==================================
+
+The base layers hold spare-cell modules across the core, so that a later fix
+can be made in metal alone on the release 1.3 base. Each module holds a
+fixed mix of gates, two scan flip-flops on its domain's clock and its tie
+cells, as the block specification gives in section 14. Release 1.2 made the
+strobe fault in this way, and its change-order stage, patch and sign-off
+configuration are kept at its commit (d3fc3a8) as the worked method.
+
+A change is made in the steps below.
+
+1. Find the gate where the change starts from the register or net that the
+   fix names, and check that the logic around it is the one expected.
+2. Take the nearest spare module that still holds every gate the change
+   needs. A spare flip-flop is taken only from a module of its register's
+   own clock domain.
+3. Cut the nets that the change breaks, connect the taken gates, and reroute
+   only the nets that gain, change or lose a pin. No cell is added, removed,
+   moved or resized, and fill stays.
+4. Freeze the base layers, the pins, the pin order and the outline.
+5. Sign off the changed layout with a configuration whose frozen table
+   holds those of the base's final DEF, and prove equivalence against the
+   synthesized netlist of the patched RTL.
+
+A change that takes a spare flip-flop leaves the chains as they are, because
+every spare flip-flop is already stitched in its domain's chain. A change in
+metal needs new Liberty views and a new timing run of the chip, but no new
+base masks.

@@ -713,8 +713,8 @@ review or a failing test.
 14 Spare cells
 ==============
 
-The base layers of release 1.2 hold spare cells, so that a later fix can be
-made in metal alone. The cells are grouped in modules, and each module holds
+From release 1.2 the base layers hold spare cells, so that a later fix can
+be made in metal alone. The cells are grouped in modules, and each module holds
 the mix listed below. The kit has no two-input multiplexer, so an AO22 with
 one of the module's inverters on the select serves as one. All cells are LVT
 and of drive 1 or 2, which the repair steps may use too.
@@ -781,14 +781,15 @@ order shifts without a change of the chains. A change order takes spare
 flip-flops only from modules of the register's own domain. A spare flip-flop
 moved onto another domain's clock would sit in a chain of its old domain, and
 the review of the plan (R2) found that shift hold at FF then fails by 10.8 ps
-for a clk_quarter module flip-flop moved to a clk_half leaf. The 104 spare
+for a clk_quarter module flip-flop moved to a clk_half leaf. In release 1.2 the 104 spare
 flip-flops lengthen the chains to 442 to 873 flip-flops (434 to 869 in
-release 1.1), so test patterns must be generated for the chains of release
-1.2. They have no reset. A change that needs one gates D with the
+release 1.1), and test patterns must be generated for the chains of each
+new layout. They have no reset. A change that needs one gates D with the
 domain's synchronous reset through a spare gate, as the RTL does.
 
-The modules of each domain are listed below, by tile column x and row y from
-the south-west corner (run 18).
+The modules of each domain in the base of release 1.2 are listed below, by
+tile column x and row y from the south-west corner (run 18). A new layout
+places them again by the same rule.
 
 ===========  =======  ===================================================
 Domain       Modules  Tiles
@@ -803,65 +804,129 @@ clk_quarter  18       north-east (x5 to x8 in y4 to y7) and the east
 ul_clk       8        pass-through strip (x0)
 ===========  =======  ===================================================
 
-15 Change order: strobe fault
-=============================
+15 Strobe fault
+===============
 
-Release 1.2 adds one function to the base as a metal-only change order. Bit 0
-of ``cp_error`` is also set by a strobe whose symbol is not the previous
-strobe's symbol plus one, modulo 16, and is renamed strobe fault. The first
-strobe after a reset is never out of sequence. The frozen RTL stays as it is,
-and the change is a patch in ``eco/`` that make applies to a copy of the RTL,
-the reference model, the testbench and the interface document.
+Bit 0 of ``cp_error`` is the strobe fault. It is set by a strobe that
+overruns, as in release 1.1, and also by a strobe whose symbol is not the
+previous strobe's symbol plus one, modulo 16. The previous strobe is the last
+one sampled since the reset, whether it started a sweep, was remembered or was
+dropped, and the first strobe after a reset is never out of sequence. A strobe
+that both overruns and is out of sequence is one event. The outcomes at the
+ports are given in the interface specification, sections 7 and 10.
 
-In the RTL the sweep already keeps the previous strobe's symbol plus one
-(``expected_symbol``) and a valid bit that the core reset clears
-(``expected_valid``). Both are written at every strobe event, whether or not
-the strobe overruns. The patch adds one term to the load condition of the
-overrun pulse, so an out-of-sequence strobe loads the pulse counter with 4
-like an overrun, and the status block samples and holds it as before. The
-flag therefore keeps the timing, the clearing and the ordering against
-STATUS_CLEAR of an overrun. No register is added.
+The sweep keeps the previous strobe's symbol plus one (``expected_symbol``)
+and a valid bit that the core reset clears (``expected_valid``). Both are
+written at every strobe event, whether or not the strobe overruns. One term
+is added to the load condition of the overrun pulse, so an out-of-sequence
+strobe loads the pulse counter with 4 like an overrun, and the status block
+samples and holds it as before. The flag therefore keeps the timing, the
+clearing and the ordering against STATUS_CLEAR of an overrun. No register is
+added, and the pulse and its port keep their overrun names.
 
    out_of_sequence = expected_valid and (strobe_symbol != expected_symbol)
 
    load = strobe_event and (sweep_active or pending or out_of_sequence)
 
-In the base netlist, an AO21 computes the inverse of the old load term, and
-its output net reaches all three bits of the pulse counter. The change order
-cuts that net at the AO21, and nine gates of the nearest spare module put
-"old term and not out-of-sequence" back on it. The flip-flops have only QN,
-and an XOR of two inverted bits equals the XOR of the bits, so the compare
-reads the QN nets directly. The gates are listed below.
+Scan shift loads ``expected_symbol`` with chain data, so ``rst_n`` must be
+asserted after a scan test and before the first strobe.
 
-=============  ==========  =============================================
-Output         Cell        Function
-=============  ==========  =============================================
-x0, x1         XOR2x1      bits 0 and 1 differ
-q2, q3         XNOR2x1     bits 2 and 3 equal
-equal_low      NOR2x1      bits 0 and 1 equal (NOR of x0, x1)
-mismatch       NAND3x1     NAND of equal_low, q2, q3
-event          NOR2x1      strobe event and expected_valid, from the
-                           inverted event net and expected_valid's QN
-start_raw_low  INVx2       inverse of the cut AO21 output
-start net      AOI21x1     NOT ((event AND mismatch) OR start_raw_low)
-=============  ==========  =============================================
+The testbench's sequence run (``+test=sequence``) checks bit 0 against the
+reference model in the cases listed below.
 
-The script (``flow/stages/10_strobe_fault.tcl``) finds the AO21 from the
-counter's bit 2 D pin and checks that bits 0 and 1 read its net within three
-gates. It takes the nearest module that still holds every gate the change
-needs. In the base of run 18 that is ``spare_x7_y4``, 11.5 um from the sweep
-registers, a clk_quarter module. The change needs no spare flip-flop, so the
-module's domain does not matter. The new path runs from the clk_quarter strobe
-registers to the clk_core pulse counter in one core period, like the strobe
-event path it joins. With the sign-off's parasitics, the worst path through
-the new gates has 449.9 ps of setup slack at SS and 60.6 ps of hold slack at
-FF in the functional mode (run 19).
+==================================  ==========================================
+Case                                Expected bit 0
+==================================  ==========================================
+strobes in order through the wrap   clear
+skipped, repeated and backward      set, and cleared by STATUS_CLEAR
+symbols
+out of sequence during a sweep      set once, a clear after it leaves it clear
+strobe after a dropped strobe       in sequence with the dropped one
+STATUS_CLEAR from 5 cycles before   either order within 4 clk_quarter cycles,
+to 5 cycles after the strobe        other flags clear
+first strobe after each reset,      clear
+also at the first cycle after it
+==================================  ==========================================
 
-Twenty-one nets are routed again: the eight symbol bits, expected_valid's
-QN, the inverted strobe event and the start net, which gain or change a pin,
-the module's tie net, which loses the taken inputs, and nine new nets. No cell
-is added, removed, moved or resized, and fill stays. The change order has its
-own sign-off configuration (``signoff/bpm_eco.toml``). It includes the same
-limits, holds the base layers, pins, pin order and outline of the base's final
-database in its frozen table, and states the planned figures above as goals.
-Equivalence is proved against the synthesized netlist of the patched RTL.
+Release 1.2 made the same function as a metal-only change order on its base,
+with nine gates of one spare module. Its change-order stage, patch and
+sign-off configuration stay at the commit of release 1.2 (d3fc3a8). Release
+1.3 is a new set of masks with the function in the RTL, so its base layers
+hold the function and its spare cells are all unused (section 14).
+
+16 Speed grades
+===============
+
+Release 1.3 is signed off at two speed grades from one layout. The base grade
+runs clk_core at 1105.92 MHz (9 x 122.88 MHz). The faster grade runs it at
+1228.8 MHz (10 x 122.88 MHz) for a chip that takes the block as a drop-in
+with the same die, pins, pin order and supply grid. Only the periods of
+clk_core, clk_half and clk_quarter differ between the grades, as listed
+below.
+
+===========  ===========  ===========  ==========  ===========
+Clock        1105.92 MHz  1228.8 MHz   Setup (ps)  Hold (ps)
+             period (ps)  period (ps)
+===========  ===========  ===========  ==========  ===========
+clk_core     904.22       813.80       27          10
+clk_half     1,808.45     1,627.60     54          10
+clk_quarter  3,616.90     3,255.20     108         10
+ul_clk       1,808.45     1,808.45     54          10
+scan_clk     5,000        5,000        150         10
+===========  ===========  ===========  ==========  ===========
+
+Clock uncertainty and every port budget of the integration notes keep their
+values in ps at the faster grade. The jitter of the chip's clock and the
+delays of the neighbours' registers and wires do not shrink with the clock,
+and a neighbour built for the base grade must still meet the block. Setup
+uncertainty is therefore 3.3 percent of each period at 1228.8 MHz, against 3
+percent at the base grade. ul_clk comes from the uplink block and scan_clk
+from the test controller, so neither changes.
+
+Each grade has its own functional constraints. ``constraints/bpm_func.sdc``
+is the base grade's and ``constraints/bpm_func_1228.sdc`` the faster
+grade's, and the two differ only in the clk_core period. Both grades share
+the shift constraints (``constraints/bpm_shift.sdc``). The flow closes the
+layout at 813.80 ps (``constraints/bpm_flow.sdc``), and both sign-off
+configurations judge that layout.
+
+One layout holds both grades because every bar that scales with the period
+is tighter at 1228.8 MHz. A path timed over one core period has 90.42 ps more
+at the base grade, and a path over two or four core periods two or four times
+that, with the same uncertainty and port budgets. Hold does not depend on the
+period, because every hold check, the grid read's multicycle included, lies
+on the launching edge. The bars of skew, insertion, slew, IR drop and DRC do
+not scale with the period.
+
+The one clock bar that scales is the sign-off's bar on port registers. Each
+register behind a port must be clocked within 5 percent of its clock's period
+of that clock's mean arrival, as listed below.
+
+===========  ===========  ==========
+Clock        1105.92 MHz  1228.8 MHz
+===========  ===========  ==========
+clk_core     45.2 ps      40.7 ps
+clk_half     90.4 ps      81.4 ps
+clk_quarter  180.8 ps     162.8 ps
+===========  ===========  ==========
+
+The tree targets belong to the layout and are one set for both grades. Skew
+is at most 80 ps in each domain and at every crossing register, and
+insertion is at most 350 ps for clk_core and ul_clk and 420 ps for the
+divided clocks (section 12).
+
+The macro power of the IR analysis scales with the clock. At full activity a
+grid macro takes 4.45 mW at 614.4 MHz and a weight macro 1.67 mW at
+307.2 MHz, against 4.0 and 1.5 mW at the base grade. The workload power of
+each grade is measured by the workload run at that grade's clock.
+
+The throughput and latency goals stay in clk_quarter cycles at both grades
+(section 12). At 1228.8 MHz a mean symbol lasts about 10,971 clk_quarter
+cycles, so the sweep of 6,552 cycles has more margin than at the base grade.
+
+The first routed run at 813.80 ps takes the RTL with the strobe fault
+unchanged. Its failing paths are grouped by cause and fixed at the cause, in
+placement or the floorplan where a wire is too long, in the tree where
+insertion or skew takes the margin, and by repair where a drive is too weak.
+The RTL is changed only for a routed miss that none of these fixes, with its
+report and a row in the design review.
