@@ -12,7 +12,11 @@ clock-gating plan of release 1.1, made before the change by a reviewer with no
 part in it, who was given the requirements and the changed plan. Rows E1 to
 E8 are findings of a review of the plan of release 1.2 (spare cells and the
 strobe fault change order), made in the same way before the change order was
-laid out. Every fix is part of the Broomedge-BPM block
+laid out. Rows V1 to V5 are findings of a review of the plan of release 1.3
+(the strobe fault in the RTL and the 1228.8 MHz grade), and rows W1 to W3
+are the cases that a reviewer with no part in that plan worked through it
+before the first routed run at 813.80 ps, on the routed base of release 1.2
+timed at the new periods and on the placed layout of the new plan. Every fix is part of the Broomedge-BPM block
 specification, and each row names the test or run that must show its case.
 The result of each run is recorded with the run.
 
@@ -220,6 +224,65 @@ The result of each run is recorded with the run.
 |     | only the branch of the old term.             |          | through every output of the taken    | eco-paths``        |
 |     |                                              |          | cells, in both modes at SS and FF.   |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| V1  | The patched testbench was not in the lock:   | high     | The lock holds the patched testbench | ``signoff lock``   |
+|     | applying the strobe fault patch to tb/       |          | with the sequence run; the patch is  | in CI              |
+|     | failed the lock check on two locked files,   |          | applied to rtl/, model/, tb/, the    |                    |
+|     | and copying the lock back restored the old   |          | interface text and design.json in    |                    |
+|     | bench, which failed +test=sequence as an     |          | one commit.                          |                    |
+|     | unknown run.                                 |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| V2  | The plan expected RTL pipelining that no     | medium   | The first run takes the RTL with the | first routed run   |
+|     | routed figure calls for: recomputed at       |          | strobe fault, unchanged, through     | at 813.80 ps (run  |
+|     | 813.80 ps, the routed base of release 1.2    |          | routing at 813.80 ps; an RTL change  | 22)                |
+|     | holds clk_core paths at +15.0 ps, and a new  |          | only for a routed miss that repair,  |                    |
+|     | stage would change cycle behaviour at both   |          | placement and the tree could not     |                    |
+|     | grades, the chains and the test patterns.    |          | fix, with its own row.               |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| V3  | The draft scaled clock uncertainty and port  | high     | Only the periods of clk_core,        | sign-off ``slack`` |
+|     | budgets by 0.9: a U-plane input with +40 ps  |          | clk_half and clk_quarter shrink;     | and ``sdc`` under  |
+|     | against 729 ps is -41 ps if the neighbour    |          | uncertainty and every port budget    | ``bpm_1228``;      |
+|     | still delivers at 810 ps.                    |          | keep their values in ps. ``make      | ``make check-      |
+|     |                                              |          | check-grade-sdc`` holds the two SDCs | grade-sdc``        |
+|     |                                              |          | to the period alone, and its fault   |                    |
+|     |                                              |          | run scales the U-plane budget.       |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| V4  | Per-grade skew and insertion targets were    | medium   | One set of tree targets (80, 350 and | sign-off           |
+|     | ill-defined, and the one clock bar that      |          | 420 ps) for the layout;              | ``clocks`` under   |
+|     | scales was not named; a 0.9 scaling would    |          | specification section 16 states the  | ``bpm_1228``;      |
+|     | fail clk_core insertion 339.9 ps against 315 |          | port-register bar at 40.7, 81.4 and  | ``make check-      |
+|     | ps.                                          |          | 162.8 ps.                            | clocks``           |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| V5  | The fallback could not meet the release      | medium   | ``RELEASE_1228=0`` judges the faster | release run        |
+|     | bars, and CI already exceeded its aim: with  |          | grade without the release bars if it | record; CI time in |
+|     | grade misses pending, ``--release`` on       |          | is missed; the change-order jobs     | the README         |
+|     | ``bpm_1228`` fails, and CI took 23.1 minutes |          | leave CI and its time is measured.   |                    |
+|     | before a second early sign-off.              |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| W1  | The plan's grid read from clk_half to        | medium   | The path table gives the exception   | ``make path-       |
+|     | clk_core at +35.5 ps is the wrong path: the  |          | and the single-cycle paths of a      | table`` on the     |
+|     | worst half-to-core path of release 1.2 is a  |          | clock pair as separate rows. Closure | routed run at      |
+|     | single-cycle control crossing                |          | work goes to the clk_core combiner,  | 813.80 ps          |
+|     | (``grid_bank.clear_done`` to                 |          | not the grid read.                   |                    |
+|     | ``sweep.pending_shift``), +125.9 ps at       |          |                                      |                    |
+|     | 813.80 ps; the multicycle grid read itself   |          |                                      |                    |
+|     | has +1,350.8 ps at SS.                       |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| W2  | The proof of the grid read's multicycle does | high     | A second assertion in the divider,   | ``make mutant-     |
+|     | not catch a wrong load phase:                |          | ``half_phase_follows_gate``, holds   | phase`` (fault     |
+|     | ``word_load_phase`` judges the load against  |          | ``half_phase`` equal to the half     | ``invert``)        |
+|     | ``half_phase``, the register that times the  |          | gate's enable at every core edge,    |                    |
+|     | load, so the fault ``half_phase <=           |          | and the inverted phase register      |                    |
+|     | !half_next`` puts every load one core period |          | joins the phase mutants. The design  |                    |
+|     | after a half edge and passes the             |          | is not changed.                      |                    |
+|     | backpressure run with no failure.            |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| W3  | All of the clk_core margin at 813.80 ps is   | low      | Record the spread of the first       | first routed run   |
+|     | in the combiner: on the routed base of       |          | routed run by module, and fix the    | at 813.80 ps (run  |
+|     | release 1.2, 8, 70 and 321 endpoints lie     |          | combiner's launch leaves and the     | 22)                |
+|     | under 25, 50 and 100 ps, 258 of them in the  |          | enable's fanout by repair and the    |                    |
+|     | combiner and 63 on the 1,024-bit word load   |          | tree.                                |                    |
+|     | enable.                                      |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 
 The reviewers also checked and found sound the PRB-to-word mapping with its
 shared word 3m+1, the 6,552 quarter cycles for 3,276 words, the strobe latency
@@ -227,6 +290,22 @@ of 33 core cycles, the grid clear before the first sweep, the 8-word egress
 FIFO against a credit loop of about four words, the outline of about
 285 x 238 um at 53 percent, the 20 um pin channels against the 523 M4 pins of
 each macro, and the 291 north pins in the 30 um pass-through strip.
+
+The reviewer of the release 1.3 plan checked and found sound, on the routed
+base of release 1.2 timed at the new periods (SS setup, FF hold): the
+crossings core to half (+538.4 ps), core to quarter (+248.2 ps), quarter to
+core (+145.5 ps) and quarter to half (+370.8 ps), each the 904.22 ps figure
+less 90.42 ps per core period of the relation; FF hold equal to the
+sign-off's at 904.22 ps (+7.9 ps), since every hold check lies on the
+launching edge; every port at its unchanged budget, the least being the
+phase outputs (+132.9 ps) and ``rst_n`` (+107.5 ps); the port-register skew
+of 4.0, 4.3 and 10.4 ps against 40.7, 81.4 and 162.8 ps; the divider's gate
+enable (+382.6 ps) and the core reset distribution (+385.9 ps); reset lengths
+stated in cycles; and scan shift, whose constraints do not change. The
+divider simulations are zero-delay, so they hold for both grades. The
+reviewer also found the ``$stable`` term of ``word_load_phase`` vacuous,
+since the capture toggle changes only on clk_half edges; it is left in the
+RTL, and row W2's assertion carries the proof.
 
 Results
 =======

@@ -109,4 +109,23 @@ module bpm_clocks (
     eg_phase   <= quarter_next;
   end
 
+  // ==========================================================================
+  // Assertion
+  // ==========================================================================
+  // The sweep asserts that the core word register loads only while
+  // half_phase is high, and the grid read's multicycle rests on that load
+  // falling on a clk_half edge. The half gate passes a core edge exactly when
+  // half_enable is high, so half_phase must equal half_enable at every core
+  // edge. Both registers load half_next on the same edge, one through the
+  // core gate, so the check starts at the second gated edge, after both have
+  // been loaded from a random start. In a four-state simulation the count is
+  // unknown until the end of the first reset, and so are both registers.
+
+  property half_phase_follows_gate;
+    @(posedge clk_core_gated) disable iff (scan_mode || $isunknown(phase_count))
+    1'b1 |=> half_phase == half_enable;
+  endproperty
+
+  assert property (half_phase_follows_gate);
+
 endmodule

@@ -145,13 +145,22 @@ endif
 
 PHASE_DIR     := $(BENCH_DIR)/mutant-phase
 PHASE_RUN     := +test=backpressure +period_ns=$(BENCH_PERIOD)
-PHASE_FAULTS  := guard tie
+PHASE_FAULTS  := guard tie invert
 PHASE_TARGETS := $(PHASE_FAULTS:%=mutant-phase-%)
 
-phase_guard_file := bpm_sweep.sv
-phase_guard_sed  ?= s/capture_toggle != loaded_toggle \&\& !half_phase;/capture_toggle != loaded_toggle;/
-phase_tie_file   := bpm_clocks.sv
-phase_tie_sed    ?= s/half_phase <= half_next;/half_phase <= 0;/
+# Each fault names its file, its change and the assertion that must fail.
+# The inverted phase register (design review W2 of release 1.3) puts every
+# load one core period after a half edge, which the word load assertion
+# cannot see, since it reads the same register.
+phase_guard_file   := bpm_sweep.sv
+phase_guard_sed    ?= s/capture_toggle != loaded_toggle \&\& !half_phase;/capture_toggle != loaded_toggle;/
+phase_guard_assert := bpm_sweep.sv word_load_phase
+phase_tie_file     := bpm_clocks.sv
+phase_tie_sed      ?= s/half_phase <= half_next;/half_phase <= 0;/
+phase_tie_assert   := bpm_sweep.sv word_load_phase
+phase_invert_file   := bpm_clocks.sv
+phase_invert_sed    ?= s/half_phase <= half_next;/half_phase <= !half_next;/
+phase_invert_assert := bpm_clocks.sv half_phase_follows_gate
 
 .PHONY: mutant-phase mutant-phase-plain $(PHASE_TARGETS)
 mutant-phase: $(PHASE_TARGETS)
@@ -174,11 +183,12 @@ $(PHASE_TARGETS): mutant-phase-%: mutant-phase-plain
 	  $(BENCH_CELL_MODELS) $(BENCH_FILES) > $(PHASE_DIR)/$*/files.f
 	@if ( $(call simulate,$(PHASE_DIR)/$*/files.f,$(BENCH_TOP),$(PHASE_DIR)/$*/run.log,$(PHASE_RUN)) ) \
 	  > /dev/null; then echo "mutant-phase: fault $* passed"; exit 1; fi
-	@line=$$(grep -n 'assert property (word_load_phase)' $(PHASE_DIR)/$*/rtl/bpm_sweep.sv | cut -d: -f1); \
-	  count=$$(grep -c "bpm_sweep.sv:$$line:" $(PHASE_DIR)/$*/run.log); \
+	@set -- $(phase_$*_assert); \
+	  line=$$(grep -n "assert property ($$2)" $(PHASE_DIR)/$*/rtl/$$1 | cut -d: -f1); \
+	  count=$$(grep -c "$$1:$$line:" $(PHASE_DIR)/$*/run.log); \
 	  if [ -z "$$line" ] || [ "$$count" -eq 0 ]; then \
-	    echo "mutant-phase: fault $* failed, but not on the word load assertion"; exit 1; fi; \
-	  echo "mutant-phase: fault $* caught, $$count failures of bpm_sweep.sv:$$line"
+	    echo "mutant-phase: fault $* failed, but not on the assertion $$2"; exit 1; fi; \
+	  echo "mutant-phase: fault $* caught, $$count failures of $$1:$$line ($$2)"
 
 # ============================================================================
 # Random start
