@@ -83,8 +83,15 @@ A second effect was found in the tree of release 1.2: its 30 clk_core spare
 flip-flops load the test mux output (``clk_root``, as specification section
 14 plans), and the tree builder then put the core gate behind a buffer, 15.4
 ps after the half gate at FF. In this layout the core gate stands directly
-under the mux again, with 26 buffers on the mux output. A change that moves
-the clk_core spare flip-flops behind the core gate was written but not run.
+under the mux again, with 26 buffers on the mux output.
+
+Trial B moved the clk_core spare flip-flops behind the core gate (a change
+to ``flow/bpm/spares.tcl``, not committed) and was built the same way from
+floorplan to the ECO stage at 4 threads. It gave 6,111 hold buffers (3,285
+after routing, 2,826 from the ECO stage) against trial A's 6,372, with
+clk_core setup +51.1 ps after the ECO stage against +74.5 ps (flow
+figures). The gain of 261 buffers is small against the ECO stage's padding,
+and setup fell, so the change is not taken.
 
 4 ul_clk insertion
 ==================
@@ -102,5 +109,5 @@ forbids. In this layout the flow reports ul_clk at 220.6 to 247.0 ps at SS.
 =========
 
 The whole sign-off, the own checks, the views and the picture of this
-layout; the spare flip-flop clock change; a hold repair without the margin
-padding. These are open for the record run of release 1.3.
+layout; sign-off slack of trial B; a hold repair without the padding of
+endpoints that meet the margin. These are open for the record run of release 1.3.

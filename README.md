@@ -5,33 +5,46 @@ massive-MIMO O-RAN radio unit. It places the U-plane PRBs of four layers into
 SRAM grids, sweeps them at each IFFT symbol strobe, multiplies every sample by
 the beam weight of its PRB for eight antennas, and sends one 256-bit word per
 active subcarrier to the IFFT. An unrelated 288-bit uplink bus passes through
-it in three stages. The block is built flat in ASAP7 at 1105.92 MHz with ten
-SRAM macros. The specification is `doc/specification.rst`, and the ports and
+it in three stages. The block is built flat in ASAP7 at 1105.92 MHz, and
+from release 1.3 (in progress) at 1228.8 MHz as well, with ten SRAM
+macros. The specification is `doc/specification.rst`, and the ports and
 every outcome at them are in `doc/interface.rst`.
 
 ![Routed layout, 282.96 x 237.60 um](doc/images/bpm_layout.png)
 
 ## Targets and results
 
-This is release 1.2, commit d3fc3a8. It is release 1.1 with spare cells
-in its base layers (specification, section 14) and one functional change
-made as a metal-only change order on that base: bit 0 of `cp_error`, now
-called strobe fault, is also set by a strobe whose symbol is not the
-previous strobe's plus one (specification, section 15). The die, pins,
-macros and supply grid are those of release 1.1. `make signoff RELEASE=1` on
-a clean clone of d3fc3a8 rebuilt the base and the change order from an
-empty `build/`, and gave **SIGNOFF PASS** for both sign-off configurations
-(`signoff/bpm.toml` for the base, `signoff/bpm_eco.toml` for the change
-order) under the release bars, with all the project's own checks passing on
-both layouts (`runs/021_release_1_2.rst`). The record run before it,
-`make signoff RECORD=1` on a clean clone of 72fb8bd, built the same layouts
-byte for byte and renewed `runs/signoff.csv` for both
-(`runs/020_record_1_2.rst`).
+This tree is release 1.3 in progress, and it is **not signed off**. The
+last signed-off release is release 1.2, commit d3fc3a8, whose figures the
+table below gives (runs 20 and 21). Release 1.3 takes the strobe fault of
+release 1.2's metal-only change order into the RTL (specification, section
+15) and signs off one layout at two speed grades: 1105.92 MHz under
+`signoff/bpm.toml` and 1228.8 MHz under `signoff/bpm_1228.toml`
+(specification, section 16). The die, pins, pin order, macros and supply
+grid are those of release 1.2.
+
+State of release 1.3 at this commit:
+
+- The strobe fault is in the RTL, the testbench equals the locked one with
+  its sequence run, and `signoff lock` passes with both locked limits files.
+- The flow closes at 813.80 ps. Its first routed layout, from the unchanged
+  RTL, passes the sign-off's slack and electrical checks at both grades:
+  setup +83.4 ps at 1228.8 MHz and +173.8 ps at 1105.92 MHz, hold +8.9 ps
+  (`runs/022_grade_first_route.rst`, `--only slack,electrical`).
+- The whole sign-off of either configuration, the own checks of the new
+  layout, the record run (`make signoff RECORD=1`) and the release run
+  (`make signoff RELEASE=1`) have not been run. `runs/signoff.csv` still
+  holds release 1.2's record, so the `record` check of both configurations
+  will fail until the record run renews it.
+- The committed `views/` and `doc/path_groups.rst` are release 1.2's (the
+  change order's layout, run 20); the release run of 1.3 renews them, and
+  the `rebuilt` check fails against a new layout until then.
 
 Earlier releases are rebuilt with `git clone`, `git checkout COMMIT` and
-`make signoff RELEASE=1` in that clone, with `build/` empty: release 1.1 is
-commit e04dbc7 (runs 15 and 16) and release 1.0 is commit babde37 (runs 12
-and 13).
+`make signoff RELEASE=1` in that clone, with `build/` empty: release 1.2 is
+commit d3fc3a8 (runs 20 and 21; its change-order stage, patch and
+configuration live only there), release 1.1 is commit e04dbc7 (runs 15 and
+16) and release 1.0 is commit babde37 (runs 12 and 13).
 
 | Target | Limit | Release 1.1 (run 16) | Release 1.2 base (run 20) | Release 1.2 change order (run 20) | Measured by |
 |---|---|---|---|---|---|
@@ -85,23 +98,44 @@ change are in `runs/019_*.png`.
 
 ## Status
 
-Closed: the specification, interface document and review tables; both
-Murphi models (`make model`); the full RTL, frozen at 3e318ad; the testbench
-with eleven runs, coverage and the mutant bars, and the same runs from
-random start states (`make bench-random`); constraints for both modes; the
-flow from synthesis to GDS with an ECO stage, inferred clock gates, scan
-chains ordered by clock leaf and spare-cell modules; the strobe fault change
-as a patch in `eco/` (RTL, reference model, a twelfth bench run and the
-interface text) and as a metal-only change order on the routed base, with
-its own sign-off configuration and design review rows E1 to E8; the hand-off
-views of the changed layout with stand-alone SDCs, a physical netlist and
-the committed `views/`; the whole sign-off of both layouts and the project's
-own checks on both, including the spare cells (`make check-spares`), the
-clock logic in shift mode, the test enables of the clock gates and the
-equivalence of gated netlists.
+Closed in release 1.2 and kept: the specification, interface document and
+review tables; both Murphi models (`make model`); the testbench, coverage
+and the mutant bars, and the same runs from random start states
+(`make bench-random`); constraints for both modes; the flow from synthesis
+to GDS with an ECO stage, inferred clock gates, scan chains ordered by
+clock leaf and spare-cell modules; the hand-off views with stand-alone SDCs
+and a physical netlist; the project's own checks.
+
+Done for release 1.3: the strobe fault in the RTL with the sequence run;
+the grade's locked limits, its SDC (`constraints/bpm_func_1228.sdc`, held to
+the base SDC but for the period by `make check-grade-sdc`), its sign-off
+configuration and design description (`make grade-design`); views and
+stand-alone SDCs for each grade; own checks that read the functional SDC
+or a sign-off run repeated at the faster grade (`make grade-checks
+GRADE=_1228`); the abstract held to release 1.2's (`make check-lef`); the
+design review of the grade plan (rows V1 to V5 and W1 to W3), whose row W2
+added an assertion that proves the grid read's load phase against the half
+gate's enable and a third phase mutant; the first routed layout at
+813.80 ps (run 22).
 
 Open, and listed in the documents:
 
+- Release 1.3 is not signed off: the whole sign-off of both configurations,
+  the record run and the release run are still to come, and the README's
+  target table will then give release 1.3 at both grades beside release 1.2.
+- Hold buffers: 6,372 in run 22 (6,157 in release 1.2), 2,776 of them from
+  the routed ECO stage's hold repair, which pads about 1,000 word register
+  inputs that already meet its 5 ps margin; the cause is not found
+  (`runs/022`, section 3). The word register's clock at FF arrives about
+  30 ps after the capture register's early clock because the two groups'
+  clock paths part at the root gates.
+- The clk_core spare flip-flops load the test mux output, which made the
+  tree of release 1.2 put the core gate behind a buffer; a trial moving them
+  behind the core gate saved 261 hold buffers but lost 23 ps of flow setup
+  slack, and is not taken (`runs/022`, section 3).
+- ul_clk insertion rose in release 1.2 because the strip's spare
+  flip-flops hang ahead of the stage gates (`runs/022`, section 4); it is
+  left, since moving them would gate a change order's flip-flop.
 - The hold margin at FF is small (+7.9 ps). Hold is repaired to a 5 ps
   margin on the routed wires only. The base of release 1.2 holds 6,157 hold
   buffers against 5,033 in release 1.1, 3,293 of them before the core word
@@ -109,9 +143,8 @@ Open, and listed in the documents:
   (`make breakdown`, run 20). The rise was not analysed.
 - 10,433 inverters after a flip-flop output were not recovered
   (`runs/014`, section 2.5).
-- clk_core insertion is 339.9 ps, 10 ps inside its limit, and ul_clk
-  insertion rose from 238.3 to 279.8 ps with the spare flip-flops on its
-  tree (run 20).
+- clk_core insertion is 339.9 ps in release 1.2, 10 ps inside its limit
+  (run 20).
 - The static IR drop rose to 1.51 percent. Its worst point is the clock root,
   where placement put the combiner in release 1.1 (`runs/017`).
 - The weight-store SRAM clocks lead their registers by 34.4 and 23.5 ps at
@@ -120,12 +153,11 @@ Open, and listed in the documents:
 - A spare flip-flop may only be taken in its own clock domain, because a
   flip-flop moved to another domain's clock would break shift hold in its
   chain (design review, row E2).
+- The `$stable` term of the word load assertion is vacuous (design review,
+  row W2); the divider's assertion carries the proof.
 - The equivalence checker proves gated netlists only with each inferred gate
   written as its enable (`tools/README.rst`, section 4).
 - The DRC deck runs on a sample of the die's windows, 140 of 696 in a run.
-  The six windows that hold the change order's wires were all judged over
-  two draws, the default one and one with seed 2
-  (`runs/021_release_1_2.rst`).
 - Seven mutants of the draws with seeds 2 to 4 survive, none of which
   changes an outcome at the ports that the specification fixes
   (`runs/012`, section 9). Every draw passes the bars.
@@ -136,30 +168,30 @@ No item is pending, so there is no `signoff/pending`.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` runs on a clean checkout in
-about 23 minutes (23.1 minutes on fc8a92d). It runs the sign-off command on
-the sources (lock, design, bench, coverage, mutants), the mutant check of the
-word-load assertion, the bench from random start states with its fault test,
-synthesis, floorplan, scan and placement, the equivalence of the placed
-netlist with the RTL, the early sign-off on the placed design, the floorplan
-check, the check of the clock gates' test enables and the fault tests of
-these checks and of the equivalence check. For the change order it runs the
-sign-off command's lock, design and bench checks on the patched copy, and
-shows the new bench run failing on the frozen RTL.
+The test command is `make ci`, which `.ci/run` runs on a clean checkout. It
+runs the sign-off command on the sources of both configurations (lock,
+design, bench, coverage and mutants for `bpm`; lock, design and bench, the
+workload at 813.80 ps included, for `bpm_1228`), the mutant check of the
+word-load phase assertions, the bench from random start states with its
+fault test, synthesis, floorplan, scan and placement, the equivalence of the
+placed netlist with the RTL, the early sign-off of both configurations on
+the placed design, the floorplan check, the check of the clock gates' test
+enables, the grade SDC check and the fault tests of these checks and of the
+equivalence check. `.ci/run` with its default threads (8 flow threads, 8 sign-off cores) on a
+clean checkout of 16f06cc, with an empty HOME, took 24.2 minutes while a
+4-thread layout ran beside it; later commits change only `runs/` and this
+README. That is over the 20-minute aim: the two bench checks of the
+sign-off command take most of it.
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI run above |
 | `make place` | synthesis to placement, databases in `build/bpm/` |
-| `make eco` | the whole flow to the base's final layout and GDS |
-| `make eco-layout` | the strobe fault change order on the base, in `build/eco/bpm/` |
-| `make eco-bench` | every bench run on the patched copy of the RTL in `build/eco/src/` |
-| `make eco-views`, `make eco-release-views` | hand-off views of the changed layout, and their copy into `views/` |
-| `make eco-paths`, `make eco-windows`, `make eco-pictures` | paths through the new gates, DRC windows of the changed wires and pictures of the change (after a sign-off run) |
-| `make views` | GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in `build/bpm/views/` |
+| `make eco` | the whole flow to the final layout and GDS |
+| `make views`, `make release-views` | GDS, LEF, Liberty and stand-alone SDCs of both grades, netlists, SPEF and pin order in `build/bpm/views/`, and the copy of the committed ones into `views/` |
 | `make pictures` | review pictures of the final layout in `build/bpm/pictures/` |
 | `make breakdown` | instances by stage and class, hold chains and power by group in `build/bpm/reports/breakdown.txt` (after a sign-off run) |
-| `make signoff` | both layouts and their views, the whole sign-off of the base and of the change order, then `make checks`, `make eco-checks`, `make mutant-phase` and `make bench-random`; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars |
+| `make signoff` | the layout and its views, the whole sign-off of `bpm` and of `bpm_1228`, then `make checks`, `make grade-checks GRADE=_1228`, `make mutant-phase` and `make bench-random`; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, and `RELEASE_1228=0` leaves them off the faster grade |
 | `make bench` | the testbench in Verilator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
@@ -180,12 +212,11 @@ the pictures, KLayout merges the GDS and Verilator runs the testbench.
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM models |
 | `model/` | reference model package and the Murphi models |
 | `tb/` | self-checking top-level testbench |
-| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | floorplan, scan, spare cells, placement, clock tree, routing, ECO, change order and view scripts |
-| `eco/` | the strobe fault patch and the make rules of the change order |
+| `constraints/` | SDC for the mode `func` at each grade and `shift`, and the flow's SDC |
+| `flow/` | floorplan, scan, spare cells, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks |
 | `tests/` | testbenches and inputs of the own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits of both grades |
 | `tools/` | tool-specific scripts and make rules |
 | `doc/` | specification, interface, design review, integration notes, path groups, divider simulations |
 | `views/` | committed hand-off views (generated by `make release-views`) |
