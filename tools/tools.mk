@@ -20,6 +20,8 @@ BPM_BUILD   ?= build/bpm
 BPM_REPORTS ?= $(BPM_BUILD)/reports
 BPM_LOGS    ?= $(BPM_BUILD)/logs
 LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Router options that OpenROAD does not have, read by every flow stage
+FLOW_HOOKS  := tools/router_hooks.tcl
 RTL_SOURCES ?= rtl/bpm_pkg.sv $(filter-out rtl/bpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Slow-corner Liberty as synthesis reads it, macros last
