@@ -9,9 +9,10 @@ FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 
 FLOW_ENV = DESIGN_NAME=bpm PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(FLOW_THREADS) \
-           RESULTS_DIR=$(BPM_BUILD) REPORTS_DIR=$(BPM_REPORTS) SDC_FILE=$(FLOW_SDC)
+           RESULTS_DIR=$(BPM_BUILD) REPORTS_DIR=$(BPM_REPORTS) SDC_FILE=$(FLOW_SDC) \
+           FLOW_HOOKS=$(FLOW_HOOKS)
 
-FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl flow/bpm/setup.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl flow/bpm/setup.tcl $(FLOW_SDC) $(FLOW_HOOKS)
 
 # ============================================================================
 # Stage inputs by content

@@ -123,3 +123,9 @@ set test_clocks        {scan_clk scan_half scan_quarter}
 # loaded, and each keeps a margin against the extracted timing to come.
 set setup_margin 10
 set hold_margin  5
+# The routed ECO stage aims hold 10 ps high, since the sign-off's extraction
+# put the SRAM write-data ends 6.4 ps below the flow's at FF (run 23), and
+# pads only the ends under that margin where the router's hook says so
+# (routed_hold_options, FLOW_HOOKS).
+set routed_hold_margin  10
+set routed_hold_options {}

@@ -17,6 +17,11 @@ proc open_stage {previous {constraints ""}} {
     read_db $results_dir/$previous.odb
   }
   uplevel #0 [list source $flow_dir/$design/setup.tcl]
+  # The router's own options, by variable, from the file that FLOW_HOOKS
+  # names; a named file that is missing stops the stage.
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)]
+  }
   if {$previous eq ""} {
     read_verilog $results_dir/1_synth.v
     link_design $design

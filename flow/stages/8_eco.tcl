@@ -1,5 +1,5 @@
 # ============================================================================
-# 8_eco.tcl  Change order stage: repair and route again on 6_final
+# 8_eco.tcl  Timing ECO stage: repair and route again on 6_final
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
@@ -20,7 +20,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
 legalize_changes $before
 destroy_changed_wires $before
 global_route -end_incremental
