@@ -316,6 +316,8 @@ sign-off run 12 (``runs/012``), and those of rows G from the clean rebuild
 of release 1.1, sign-off run 15 (``runs/015``). Both passed the whole
 sign-off. Rows E come from the record run of release 1.2, run 20
 (``runs/020``), which built the base and the change order in a clean clone.
+Rows V and W come from the record run of release 1.3, run 24 (``runs/024``),
+which judged one layout under ``bpm`` and ``bpm_1228`` in a clean clone.
 
 =====  ==========================================================================
 ID     Result
@@ -403,4 +405,36 @@ E7     The interface document and the integration notes, section 11, require
        ``rst_n`` after a scan test.
 E8     ``make eco-paths`` gives +449.9 ps setup at SS and +60.6 ps hold at FF in
        the functional mode through every output of the nine taken cells.
+V1     ``signoff lock`` passes with the locked testbench, which holds the
+       sequence run, and both locked limits files (3 of 3 items, run 24 and CI).
+V2     No RTL change was made for timing. The unchanged RTL closed at
+       813.80 ps holds setup +83.4 ps at 1228.8 MHz and +173.8 ps at
+       1105.92 MHz at SS with scan, clock gates, OCV and uncertainty in
+       (runs 22 and 24).
+V3     Under ``bpm_1228`` the sign-off's ``slack`` (36 of 36) and ``sdc``
+       (22 of 22) pass with every port budget at its 1105.92 MHz value in ps;
+       ``make check-grade-sdc`` finds the two SDCs differing in the clk_core
+       period alone, and its fault run catches the U-plane budget scaled by
+       0.9 (CI).
+V4     Under ``bpm_1228`` the sign-off's ``clocks`` passes 19 of 19 items with
+       the port-register bar scaled to the period; ``make grade-checks
+       GRADE=_1228`` holds skew and insertion to the one set of targets
+       (clk_core insertion 331.2 ps at SS, within 350 ps).
+V5     The faster grade passes, so ``RELEASE_1228=0`` is not used and the
+       release run judges both configurations with the release bars. CI runs
+       the early sign-off of both; its time is in the README.
+W1     ``doc/path_groups_1228.rst`` gives clk_half to clk_core at +169.3 ps
+       setup at SS over its 1,082 endpoints, and its section 3 lists the 1,024
+       endpoints of the grid read's multicycle apart; clk_core paths are the
+       worst (+83.4 ps). The table does not split the single-cycle paths of a
+       clock pair from those under an exception into rows of their own, as the
+       row's fix asked; this is open.
+W2     ``make mutant-phase`` catches all three phase faults: guard and tie by
+       ``word_load_phase`` (1,063 and 1,230 failures), the inverted
+       ``half_phase`` register by ``half_phase_follows_gate`` (101,093
+       failures); the unchanged RTL passes with the assertions (run 24).
+W3     The clk_core margin at 813.80 ps stays in the combiner (worst end
+       ``combiner.c_ii_low``, +74.5 ps in the flow, +83.4 ps at sign-off,
+       run 22). The spread by module was recorded only as the worst end of
+       each clock in the flow's log, not by module; this is open.
 =====  ==========================================================================

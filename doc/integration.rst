@@ -595,40 +595,40 @@ power, IR          Figures come from the workload run of the testbench at the
 9 Measured figures
 ==================
 
-The figures below were measured on the block, and each names the run that
-made it (records in ``runs/``). They are the figures of release 1.2 at
-1105.92 MHz, and the release run of release 1.3 replaces them here. The two
-computed rows follow from the rows above them.
+The figures below were measured on the release 1.3 layout, and each names the
+run that made it (records in ``runs/``): run 24 is the record run of release
+1.3 on a clean clone, which judged the one layout under both configurations.
+The clock, area and layout figures are the same at both grades; timing,
+power and IR drop are given for each. The computed rows follow from the
+rows above them.
 
-=======================================  ========================  ======================
-Figure                                   Value                     Run
-=======================================  ========================  ======================
-sign-off verdict, base and change order  SIGNOFF PASS (release)    runs/021
-worst setup slack, both modes, SS        +105.4 ps                 runs/020, runs/021
-worst hold slack, both modes, SS and FF  +7.9 ps                   runs/020, runs/021
-insertion at SS, clk_core                339.9 ps                  runs/020
-insertion at SS, clk_half                339.2 ps                  runs/020
-insertion at SS, clk_quarter             343.1 ps                  runs/020
-insertion at SS, ul_clk                  279.8 ps                  runs/020
-skew at crossing registers, clk_core     15.7 ps (clk_half),       runs/020
-to the divided clocks, SS                26.6 ps (clk_quarter)
-skew within clk_half, macros included    57.9 ps                   runs/020
-power on the workload                    68.5 mW, of which the     runs/020
+=======================================  =========================  =========================  ======================
+Figure                                   1105.92 MHz                1228.8 MHz                 Run
+=======================================  =========================  =========================  ======================
+worst setup slack, both modes, SS        +173.8 ps                  +83.4 ps                   runs/024
+worst hold slack, both modes, SS and FF  +4.0 ps                    +4.0 ps                    runs/024
+insertion at SS, clk_core                331.2 ps                   same layout                runs/024
+insertion at SS, clk_half                336.9 ps                   same layout                runs/024
+insertion at SS, clk_quarter             338.0 ps                   same layout                runs/024
+insertion at SS, ul_clk                  263.3 ps                   same layout                runs/024
+skew at crossing registers, clk_core     19.8 ps (clk_half),        same layout                runs/024
+to the divided clocks, SS                20.6 ps (clk_quarter)
+skew within clk_half, macros included    53.7 ps                    same layout                runs/024
+power on the workload                    68.4 mW, of which the      75.7 mW                    runs/024
                                          macros take 49.7 mW
-supply current at 0.70 V                 about 98 mA               computed
-static IR drop, worse rail, from the     1.51 percent (10.6 mV)    runs/020
+supply current at 0.70 V                 about 98 mA                about 108 mA               computed
+static IR drop, worse rail, from the     1.36 percent (9.5 mV)      1.51 percent (10.6 mV)     runs/024
 M9 pins
-IR drop left to the chip's levels        1.49 percent (10.4 mV)    computed from 3 percent
-placed instances without taps or fill    64,345, 1,196 of them     runs/020
+IR drop left to the chip's levels        1.64 percent               1.49 percent               computed from 3 percent
+placed instances without taps or fill    61,423, 1,196 of them      same layout                runs/024
                                          spare cells
-DRC windows judged in one run            140 of 696                runs/021
-DRC windows of the change order's        6 of 6 over two draws     runs/021
-wires judged                             (default and seed 2)
-scan chains                              20 of 442 to 873          runs/018
+DRC windows judged in one run            140 of 696                 140 of 696                 runs/024
+scan chains                              20 of 442 to 873           same layout                runs/024
                                          flip-flops
-strobe to first egress word              8 clk_quarter cycles      runs/021, workload
-symbol egress, first to last word        6,551 clk_quarter cycles  runs/021, workload
-=======================================  ========================  ======================
+strobe to first egress word              8 clk_quarter cycles       8 clk_quarter cycles       runs/024, workload
+symbol egress, first to last word        6,551 clk_quarter cycles   6,551 clk_quarter cycles   runs/024, workload
+=======================================  =========================  =========================  ======================
+
 
 10 Changes in release 1.1
 =========================
@@ -734,10 +734,13 @@ stand-alone functional SDC              ``bpm_func_*.sdc``      renewed, and the
 spare cells                             one module used         all unused
 ======================================  ======================  ======================
 
-The layout is placed and routed again, so the chain lengths and the order
-along each chain may change. [Chain lengths of release 1.3: to be filled
-from its release run.] If the chains change, test patterns must be made
-again from the release 1.3 netlist. The Liberty views carry new port arcs
+The layout is placed and routed again. Release 1.3 keeps 20 chains of 442
+to 873 flip-flops: six clk_core chains of 747 or 748, seven clk_quarter
+chains of 864 or 865, five clk_half chains of 872 or 873 and two ul_clk
+chains of 442 and 443 (the scan stage's log of the release layout). Against
+release 1.2, chains 1 and 4 (clk_core) are one flip-flop shorter and chains 7
+and 11 (clk_quarter) one longer, and the flip-flops are placed anew, so test
+patterns must be made again from the release 1.3 netlist. The Liberty views carry new port arcs
 from the new tree, and the chip's timing must be run again with them at the
 grade that the chip uses.
 

@@ -6,7 +6,7 @@ SRAM grids, sweeps them at each IFFT symbol strobe, multiplies every sample by
 the beam weight of its PRB for eight antennas, and sends one 256-bit word per
 active subcarrier to the IFFT. An unrelated 288-bit uplink bus passes through
 it in three stages. The block is built flat in ASAP7 at 1105.92 MHz, and
-from release 1.3 (in progress) at 1228.8 MHz as well, with ten SRAM
+from release 1.3 at 1228.8 MHz as well, with ten SRAM
 macros. The specification is `doc/specification.rst`, and the ports and
 every outcome at them are in `doc/interface.rst`.
 
@@ -14,31 +14,21 @@ every outcome at them are in `doc/interface.rst`.
 
 ## Targets and results
 
-This tree is release 1.3 in progress, and it is **not signed off**. The
-last signed-off release is release 1.2, commit d3fc3a8, whose figures the
-table below gives (runs 20 and 21). Release 1.3 takes the strobe fault of
-release 1.2's metal-only change order into the RTL (specification, section
-15) and signs off one layout at two speed grades: 1105.92 MHz under
-`signoff/bpm.toml` and 1228.8 MHz under `signoff/bpm_1228.toml`
-(specification, section 16). The die, pins, pin order, macros and supply
-grid are those of release 1.2.
+This commit is the release candidate of release 1.3. Release 1.3 takes the
+strobe fault of release 1.2's metal-only change order into the RTL
+(specification, section 15) and signs off one layout at two speed grades:
+1105.92 MHz under `signoff/bpm.toml` and 1228.8 MHz under
+`signoff/bpm_1228.toml` (specification, section 16). The die, pins, pin
+order, macros and supply grid are those of release 1.2, and the LEF equals
+release 1.2's but for its generated first line.
 
-State of release 1.3 at this commit:
-
-- The strobe fault is in the RTL, the testbench equals the locked one with
-  its sequence run, and `signoff lock` passes with both locked limits files.
-- The flow closes at 813.80 ps. Its first routed layout, from the unchanged
-  RTL, passes the sign-off's slack and electrical checks at both grades:
-  setup +83.4 ps at 1228.8 MHz and +173.8 ps at 1105.92 MHz, hold +8.9 ps
-  (`runs/022_grade_first_route.rst`, `--only slack,electrical`).
-- The whole sign-off of either configuration, the own checks of the new
-  layout, the record run (`make signoff RECORD=1`) and the release run
-  (`make signoff RELEASE=1`) have not been run. `runs/signoff.csv` still
-  holds release 1.2's record, so the `record` check of both configurations
-  will fail until the record run renews it.
-- The committed `views/` and `doc/path_groups.rst` are release 1.2's (the
-  change order's layout, run 20); the release run of 1.3 renews them, and
-  the `rebuilt` check fails against a new layout until then.
+The record run of release 1.3 (run 24, `make signoff RECORD=1` on a clean
+clone of a56fa1e) passed every check of both configurations but `rebuilt`,
+which found release 1.2's committed views; the views, record, path tables
+and pictures of that run are committed in 51569e8. The release run
+(`make signoff RELEASE=1` on a clean clone of the release commit) is still
+to come, so release 1.3 is **not yet signed off**. The last signed-off
+release is release 1.2, commit d3fc3a8 (runs 20 and 21).
 
 Earlier releases are rebuilt with `git clone`, `git checkout COMMIT` and
 `make signoff RELEASE=1` in that clone, with `build/` empty: release 1.2 is
@@ -46,55 +36,49 @@ commit d3fc3a8 (runs 20 and 21; its change-order stage, patch and
 configuration live only there), release 1.1 is commit e04dbc7 (runs 15 and
 16) and release 1.0 is commit babde37 (runs 12 and 13).
 
-| Target | Limit | Release 1.1 (run 16) | Release 1.2 base (run 20) | Release 1.2 change order (run 20) | Measured by |
+Every figure of release 1.3 below comes from run 24, and those of release
+1.2 from run 20. One layout serves both grades, so the layout and clock
+figures are the same in both columns of release 1.3.
+
+| Target | Limit | Release 1.2 (run 20) | Release 1.3, 1105.92 MHz (run 24) | Release 1.3, 1228.8 MHz (run 24) | Measured by |
 |---|---|---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +69.6 ps | +105.4 ps | +105.4 ps | sign-off `slack` |
-| hold, both modes, SS and FF | >= 0 | +5.5 ps | +7.9 ps | +7.9 ps | sign-off `slack` |
-| clock skew in each domain (SS) | <= 80 ps | 52.5 ps (clk_half) | 57.9 ps (clk_half) | 57.9 ps (clk_half) | `check-clocks` |
-| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 23.9 ps | 26.6 ps | 26.6 ps | `check-clocks` |
-| insertion clk_core / ul_clk (SS) | <= 350 ps | 331.7 / 238.3 ps | 339.9 / 279.8 ps | 339.9 / 279.8 ps | `check-clocks` |
-| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 335.6 / 326.7 ps | 339.2 / 343.1 ps | 339.2 / 343.1 ps | `check-clocks` |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +105.4 ps | +173.8 ps | +83.4 ps | sign-off `slack` |
+| hold, both modes, SS and FF | >= 0 | +7.9 ps | +4.0 ps | +4.0 ps | sign-off `slack` |
+| clock skew in each domain (SS) | <= 80 ps | 57.9 ps (clk_half) | 53.7 ps (clk_half) | 53.7 ps (clk_half) | `check-clocks` |
+| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 26.6 ps | 20.6 ps | 20.6 ps | `check-clocks` |
+| insertion clk_core / ul_clk (SS) | <= 350 ps | 339.9 / 279.8 ps | 331.2 / 263.3 ps | 331.2 / 263.3 ps | `check-clocks` |
+| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 339.2 / 343.1 ps | 336.9 / 338.0 ps | 336.9 / 338.0 ps | `check-clocks` |
 | clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | 99.9% of 115.0 um | 99.9% of 115.0 um | `check-clocks` |
-| SLVT share of instances | <= 35% | 5.7% | 6.5% | 6.5% | `check-slvt` |
-| static IR drop per rail | <= 3% | 1.47% | 1.51% | 1.51% | sign-off `ir` |
+| SLVT share of instances | <= 35% | 6.5% | 5.7% | 5.7% | `check-slvt` |
+| static IR drop per rail | <= 3% | 1.51% | 1.36% | 1.51% | sign-off `ir` |
 | strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | bench `workload` |
 | symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | bench `workload` |
 | back-to-back workload symbols | >= 3 | 5 | 5 | 5 | bench `workload` |
 | DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | sign-off `drc` |
 | LVS, routing | clean | clean | clean | clean | sign-off `lvs`, `routing` |
-| synthesized cells | <= 1.5 x 104,000 | 51,136 | 51,136 | 51,176 (patched RTL) | sign-off `size` |
-| die area of the frozen RTL | <= 67,232 um2 | 67,231 um2 | 67,231 um2 | 67,231 um2 | sign-off `goals` |
-| starting utilization of the held outline | 53% planned | 51.7% | 51.7% | not laid out | `check-floorplan` |
-| cells added, removed, moved, resized by the change order | 0 (its goals) | | | 0, 0, 0, 0 | sign-off `frozen` |
-| nets rerouted by the change order | 21 planned | | | 21 | sign-off `frozen` |
+| synthesized cells | <= 1.5 x 104,000 | 51,136 | 51,266 | 51,266 | sign-off `size` |
+| die area | <= 67,232 um2 | 67,231 um2 | 67,231 um2 | 67,231 um2 | sign-off `goals` |
+| starting utilization of the held outline | 53% planned | 51.7% | 51.8% | 51.8% | `check-floorplan` |
+| placed instances without taps or fill | | 64,345 | 61,423 | 61,423 | `make breakdown` |
+| of which spare cells | | 1,196 | 1,196 | 1,196 | `make breakdown` |
+| hold buffers | | 6,157 | 3,795 | 3,795 | `make breakdown` |
+| cell area | | 10,711 um2 | 10,525 um2 | 10,525 um2 | sign-off `goals` |
+| workload power (macros 49.7 mW) | | 68.5 mW | 68.4 mW | 75.7 mW | sign-off `power` |
+| leakage, all cells / standard cells | | 1.460 / 0.171 mW | 1.447 / 0.158 mW | 1.447 / 0.158 mW | sign-off `power` |
 
 The outline was fixed at RTL freeze from the netlist of that time, at 53
 percent starting utilization (specification, section 13), and is held so
-that the die, the pins and the chip's floorplan stay put. The smaller netlist
-of release 1.1 therefore starts at 51.7 percent in the same outline.
+that the die, the pins and the chip's floorplan stay put.
 
-The base of release 1.2 is compared with release 1.1 below. Power is that of
-the workload run.
-
-| Figure | Release 1.1 (run 16) | Release 1.2 base (run 20) |
-|---|---|---|
-| placed instances without taps or fill | 62,008 | 64,345 |
-| of which spare cells | 0 | 1,196 (52 modules) |
-| cell area | 10,453 um2 | 10,711 um2 (spare cells 162 um2) |
-| leakage, all cells / standard cells | 1.452 / 0.163 mW | 1.460 / 0.171 mW |
-| workload power | 68.1 mW | 68.5 mW |
-| of which the macros' | 49.7 mW | 49.7 mW |
-| clock tree / registers / spare cells | 5.07 / 8.60 / 0 mW | 5.26 / 8.64 / 0.08 mW |
-| hold buffers | 5,033 | 6,157 |
-| worst setup / hold | +69.6 / +5.5 ps | +105.4 / +7.9 ps |
-
-The change order takes nine gates of one spare module, 11.5 um from the
-sweep, and routes 21 nets again; its worst paths through the new gates have
-+449.9 ps of setup slack at SS and +60.6 ps of hold slack at FF
-(`runs/019_strobe_fault_eco.rst`). The SRAM views are typical only, so paths
-through the macros, their power and the IR drop are estimates. The layout
-picture is that of the release 1.2 change order; review pictures of the
-change are in `runs/019_*.png`.
+At 1105.92 MHz two figures are worse than in release 1.2 (`runs/024`,
+section 2). Hold slack is +4.0 against +7.9 ps, because the routed hold
+repair now pads only the ends under its 10 ps margin instead of keeping slack
+in hand at every end (run 23): the layout holds 2,362 fewer hold buffers,
+1,316 of them before the core word register against 3,293. Crossing skew
+from clk_core to clk_half is 19.8 against 15.7 ps, within its 80 ps target,
+from a tree built again for the new netlist; its cause was not analysed.
+The SRAM views are typical only, so paths through the macros, their power
+and the IR drop are estimates.
 
 ## Status
 
@@ -116,40 +100,32 @@ GRADE=_1228`); the abstract held to release 1.2's (`make check-lef`); the
 design review of the grade plan (rows V1 to V5 and W1 to W3), whose row W2
 added an assertion that proves the grid read's load phase against the half
 gate's enable and a third phase mutant; the first routed layout at
-813.80 ps (run 22).
+813.80 ps (run 22); a routed hold repair that pads only its misses (run 23);
+the record run of both configurations (run 24).
 
 Open, and listed in the documents:
 
-- Release 1.3 is not signed off: the whole sign-off of both configurations,
-  the record run and the release run are still to come, and the README's
-  target table will then give release 1.3 at both grades beside release 1.2.
-- Hold buffers: 6,372 in run 22 (6,157 in release 1.2), 2,776 of them from
-  the routed ECO stage's hold repair, which pads about 1,000 word register
-  inputs that already meet its 5 ps margin; the cause is not found
-  (`runs/022`, section 3). The word register's clock at FF arrives about
-  30 ps after the capture register's early clock because the two groups'
-  clock paths part at the root gates.
-- The clk_core spare flip-flops load the test mux output, which made the
-  tree of release 1.2 put the core gate behind a buffer; a trial moving them
-  behind the core gate saved 261 hold buffers but lost 23 ps of flow setup
-  slack, and is not taken (`runs/022`, section 3).
-- ul_clk insertion rose in release 1.2 because the strip's spare
-  flip-flops hang ahead of the stage gates (`runs/022`, section 4); it is
-  left, since moving them would gate a change order's flip-flop.
-- The hold margin at FF is small (+7.9 ps). Hold is repaired to a 5 ps
-  margin on the routed wires only. The base of release 1.2 holds 6,157 hold
-  buffers against 5,033 in release 1.1, 3,293 of them before the core word
-  register, whose clock arrives after the half capture register's at FF
-  (`make breakdown`, run 20). The rise was not analysed.
+- The release run of release 1.3 has not been run at this commit.
+- The word register's clock at FF arrives about 30 ps after the half
+  capture register's early clock, because the two groups' clock paths part
+  at the core and half gates at the root; the tree stage's hold repair puts
+  1,316 buffers before it (`runs/024`, section 3). The skew was not changed.
+- The hold margin at FF is small (+4.0 ps). Hold is repaired to 10 ps on the
+  routed wires, and the sign-off's extraction lies about 6 ps below the
+  flow's at the SRAM write-data inputs (run 23).
+- The clk_core spare flip-flops load the test mux output; a trial moving
+  them behind the core gate saved 261 hold buffers but lost 23 ps of flow
+  setup slack, and is not taken (`runs/022`, section 3).
+- ul_clk insertion (263.3 ps) stays above release 1.1's 238.3 ps because
+  the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
+  section 4); moving them would gate a change order's flip-flop.
+- The path table does not give the single-cycle paths of a clock pair apart
+  from those under an exception, as design review row W1 asked, and the
+  spread of the clk_core margin by module (row W3) was not recorded.
 - 10,433 inverters after a flip-flop output were not recovered
   (`runs/014`, section 2.5).
-- clk_core insertion is 339.9 ps in release 1.2, 10 ps inside its limit
-  (run 20).
-- The static IR drop rose to 1.51 percent. Its worst point is the clock root,
-  where placement put the combiner in release 1.1 (`runs/017`).
-- The weight-store SRAM clocks lead their registers by 34.4 and 23.5 ps at
-  SS (19.9 and 12.0 ps at FF), short of the planned 40 ps; their inputs hold
-  with at least 12.2 ps at FF (`make macro-clocks`, run 20).
+- The weight-store SRAM clocks lead their registers by less than the planned
+  40 ps in release 1.2 (`make macro-clocks`, run 20); not measured again.
 - A spare flip-flop may only be taken in its own clock domain, because a
   flip-flop moved to another domain's clock would break shift hold in its
   chain (design review, row E2).
