@@ -28,3 +28,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 022,working tree of 0ec00f2 (logic of 3fd940b),first routed layout at 813.80 ps (slack and electrical under bpm and bpm_1228),83.4,0,8.9,0,,64000,10727.3,setup +83.4 ps at 1228.8 MHz and +173.8 ps at 1105.92 MHz; hold buffers 6372; whole sign-off not run
 023,working tree of ce08a9b with the routed hold options,routed ECO stage from run 22's 6_final (slack and electrical under bpm and bpm_1228),83.4,0,4.0,0,,61423,10525.1,hold repair pads only misses under a 10 ps margin: 199 buffers instead of 2776; trial at 5 ps missed hold by 1.2 ps at an SRAM input
 024,a56fa1e (clean clone),record run of release 1.3 (whole sign-offs of bpm and bpm_1228 with --record and own checks at both grades),173.8,0,4.0,0,0,61423,10525.1,both pass every check but rebuilt (release 1.2's committed views); setup +83.4 ps at 1228.8 MHz; record renewed; own checks passed
+025,36c9267 (clean clone),release run of release 1.3 (whole sign-offs of bpm and bpm_1228 with --release and own checks at both grades),173.8,0,4.0,0,0,61423,10525.1,SIGNOFF PASS for both under the release bars; layout byte-equal to run 24; every own check passed; release 1.3

@@ -14,21 +14,22 @@ every outcome at them are in `doc/interface.rst`.
 
 ## Targets and results
 
-This commit is the release candidate of release 1.3. Release 1.3 takes the
-strobe fault of release 1.2's metal-only change order into the RTL
-(specification, section 15) and signs off one layout at two speed grades:
-1105.92 MHz under `signoff/bpm.toml` and 1228.8 MHz under
+This tree is release 1.3, commit 36c9267, signed off at both grades.
+Release 1.3 takes the strobe fault of release 1.2's metal-only change order
+into the RTL (specification, section 15) and signs off one layout at two
+speed grades: 1105.92 MHz under `signoff/bpm.toml` and 1228.8 MHz under
 `signoff/bpm_1228.toml` (specification, section 16). The die, pins, pin
 order, macros and supply grid are those of release 1.2, and the LEF equals
 release 1.2's but for its generated first line.
 
-The record run of release 1.3 (run 24, `make signoff RECORD=1` on a clean
-clone of a56fa1e) passed every check of both configurations but `rebuilt`,
-which found release 1.2's committed views; the views, record, path tables
-and pictures of that run are committed in 51569e8. The release run
-(`make signoff RELEASE=1` on a clean clone of the release commit) is still
-to come, so release 1.3 is **not yet signed off**. The last signed-off
-release is release 1.2, commit d3fc3a8 (runs 20 and 21).
+The record run (run 24, `make signoff RECORD=1` on a clean clone of
+a56fa1e) renewed the record of both configurations, whose views, path
+tables and pictures 51569e8 commits. The release run (run 25,
+`make signoff RELEASE=1` on a clean clone of 36c9267 with `build/` empty)
+gave SIGNOFF PASS for `bpm` and `bpm_1228` under the release bars, with
+run 24's layout byte for byte, every figure equal to run 24's, and every own check passing at both grades.
+Later commits change only `runs/` and this README. Release 1.3 is rebuilt
+with `git clone`, `git checkout 36c9267` and `make signoff RELEASE=1`.
 
 Earlier releases are rebuilt with `git clone`, `git checkout COMMIT` and
 `make signoff RELEASE=1` in that clone, with `build/` empty: release 1.2 is
@@ -36,7 +37,8 @@ commit d3fc3a8 (runs 20 and 21; its change-order stage, patch and
 configuration live only there), release 1.1 is commit e04dbc7 (runs 15 and
 16) and release 1.0 is commit babde37 (runs 12 and 13).
 
-Every figure of release 1.3 below comes from run 24, and those of release
+Every figure of release 1.3 below comes from run 24 (run 25 gave the same),
+and those of release
 1.2 from run 20. One layout serves both grades, so the layout and clock
 figures are the same in both columns of release 1.3.
 
@@ -101,11 +103,11 @@ design review of the grade plan (rows V1 to V5 and W1 to W3), whose row W2
 added an assertion that proves the grid read's load phase against the half
 gate's enable and a third phase mutant; the first routed layout at
 813.80 ps (run 22); a routed hold repair that pads only its misses (run 23);
-the record run of both configurations (run 24).
+the record run of both configurations (run 24) and the release run
+(run 25).
 
 Open, and listed in the documents:
 
-- The release run of release 1.3 has not been run at this commit.
 - The word register's clock at FF arrives about 30 ps after the half
   capture register's early clock, because the two groups' clock paths part
   at the core and half gates at the root; the tree stage's hold repair puts
@@ -154,10 +156,10 @@ placed netlist with the RTL, the early sign-off of both configurations on
 the placed design, the floorplan check, the check of the clock gates' test
 enables, the grade SDC check and the fault tests of these checks and of the
 equivalence check. `.ci/run` with its default threads (8 flow threads, 8 sign-off cores) on a
-clean checkout of 16f06cc, with an empty HOME, took 24.2 minutes while a
-4-thread layout ran beside it; later commits change only `runs/` and this
-README. That is over the 20-minute aim: the two bench checks of the
-sign-off command take most of it.
+clean checkout of 36c9267, with an empty HOME, took 22.8 minutes (1,365 s)
+while the release run's own checks ran beside it; later commits change only
+`runs/` and this README. That is over the 20-minute aim: the two bench
+checks of the sign-off command take most of it.
 
 | Command | Result |
 |---|---|
