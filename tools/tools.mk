@@ -19,6 +19,9 @@ EQUIV := eqcheck
 BPM_BUILD   ?= build/bpm
 BPM_REPORTS ?= $(BPM_BUILD)/reports
 BPM_LOGS    ?= $(BPM_BUILD)/logs
+# Synthesis, its equivalence and the cell models are the same for every
+# outline, and are made once here
+SYNTH_BUILD ?= $(BPM_BUILD)
 LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Router options that OpenROAD does not have, read by every flow stage
 FLOW_HOOKS  := tools/router_hooks.tcl
@@ -40,14 +43,14 @@ SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 SYNTH_SDC     ?= constraints/bpm_flow.sdc
 SYNTH_THREADS ?= 8
 
-$(BPM_BUILD)/1_synth.v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC)
-	@mkdir -p $(BPM_LOGS)
-	$(SYNTH) tools/synth.tcl $(BPM_BUILD) $(BPM_REPORTS) $(SYNTH_SDC) $(SYNTH_THREADS) \
-	  $(RTL_SOURCES) > $(BPM_LOGS)/1_synth.log 2>&1 || (tail -n 30 $(BPM_LOGS)/1_synth.log; exit 1)
-	@grep -h "FLOW-040" $(BPM_LOGS)/1_synth.log
+$(SYNTH_BUILD)/1_synth.v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC)
+	@mkdir -p $(SYNTH_BUILD)/logs
+	$(SYNTH) tools/synth.tcl $(SYNTH_BUILD) $(SYNTH_BUILD)/reports $(SYNTH_SDC) $(SYNTH_THREADS) \
+	  $(RTL_SOURCES) > $(SYNTH_BUILD)/logs/1_synth.log 2>&1 || (tail -n 30 $(SYNTH_BUILD)/logs/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_BUILD)/logs/1_synth.log
 
 .PHONY: synth
-synth: $(BPM_BUILD)/1_synth.v
+synth: $(SYNTH_BUILD)/1_synth.v
 
 # ============================================================================
 # Equivalence
@@ -55,7 +58,7 @@ synth: $(BPM_BUILD)/1_synth.v
 # make equiv                                     synthesized netlist
 # make equiv EQUIV_NETLIST=N.v EQUIV_DROP=scan_out   placed netlist, chains stitched
 
-EQUIV_NETLIST ?= $(BPM_BUILD)/1_synth.v
+EQUIV_NETLIST ?= $(SYNTH_BUILD)/1_synth.v
 EQUIV_DROP    ?=
 EQUIV_DIR     ?= $(BPM_BUILD)/equiv
 EQUIV_THREADS ?= 8
@@ -63,27 +66,27 @@ EQUIV_THREADS ?= 8
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	@mkdir -p $(BPM_LOGS)
-	tools/equiv.sh $(EQUIV_NETLIST) $(BPM_BUILD)/1_synth_stages $(EQUIV_DIR) "$(EQUIV_DROP)" \
+	tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_BUILD)/1_synth_stages $(EQUIV_DIR) "$(EQUIV_DROP)" \
 	  $(EQUIV_THREADS) "$(SLOW_LIBS)" $(RTL_SOURCES) > $(BPM_LOGS)/equiv.log 2>&1 \
 	  || (tail -n 30 $(BPM_LOGS)/equiv.log; exit 1)
 	@tail -n 3 $(BPM_LOGS)/equiv.log
 
 # The first inferred clock gate takes its tied test enable as its enable
 # too, so its registers never load. The check must find the netlists apart.
-EQUIV_FAULT_DIR := $(BPM_BUILD)/equiv_fault
+EQUIV_FAULT_DIR := $(SYNTH_BUILD)/equiv_fault
 
 .PHONY: equiv-fault
-equiv-fault: $(BPM_BUILD)/1_synth.v tools/ungate.py
+equiv-fault: $(SYNTH_BUILD)/1_synth.v tools/ungate.py
 	@mkdir -p $(EQUIV_FAULT_DIR) $(BPM_LOGS)
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  gate = re.search(r"ICG\w+ clockgate\$$_1 \((.*?)\);", text, re.S); \
 	  enable = re.search(r"\.SE\(([^)]*)\)", gate.group(1)).group(1); \
 	  body = re.sub(r"\.ENA\([^)]*\)", ".ENA(" + enable + ")", gate.group(1)); \
 	  open(sys.argv[2], "w").write(text[:gate.start(1)] + body + text[gate.end(1):])' \
-	  $(BPM_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v
-	@if cmp -s $(BPM_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v; then \
+	  $(SYNTH_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v
+	@if cmp -s $(SYNTH_BUILD)/1_synth.v $(EQUIV_FAULT_DIR)/1_synth_fault.v; then \
 	  echo "fault: no gate enable was changed"; exit 1; fi
-	@if tools/equiv.sh $(EQUIV_FAULT_DIR)/1_synth_fault.v $(BPM_BUILD)/1_synth_stages $(EQUIV_FAULT_DIR)/run "" \
+	@if tools/equiv.sh $(EQUIV_FAULT_DIR)/1_synth_fault.v $(SYNTH_BUILD)/1_synth_stages $(EQUIV_FAULT_DIR)/run "" \
 	  $(EQUIV_THREADS) "$(SLOW_LIBS)" $(RTL_SOURCES) > $(BPM_LOGS)/equiv_fault.log 2>&1; then \
 	  echo "fault: the equivalence check passed a gate that never opens"; exit 1; fi
 	@grep -m 1 'Verdict: NOT-EQUIVALENT' $(BPM_LOGS)/equiv_fault.log \
@@ -109,7 +112,7 @@ simulate_random = $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) \
 
 # Cell models from the slow Liberty, without delays. Clock gates get none, so
 # a netlist run brings its own.
-CELL_MODELS := $(BPM_BUILD)/cells/asap7_cells.v
+CELL_MODELS := $(SYNTH_BUILD)/cells/asap7_cells.v
 
 $(CELL_MODELS): $(SLOW_LIBS)
 	@mkdir -p $(dir $@)
