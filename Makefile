@@ -11,6 +11,31 @@
 SHELL         := /bin/bash
 .DEFAULT_GOAL := all
 
+# ============================================================================
+# Outline
+# ============================================================================
+# OUTLINE selects the layout that every goal from the floorplan on builds
+# and judges: base (release 1.3's 282.96 x 237.60 um, the default) or square
+# (the derivative's 241.92 x 239.76 um tile). Each has its block folder under
+# flow/, its build folder, its sign-off configurations of both grades, its
+# committed views and its path tables. Synthesis, the testbench and the
+# constraints are the same for both.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+  FLOW_BLOCK     := bpm
+  OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),square)
+  FLOW_BLOCK     := bpm_square
+  OUTLINE_SUFFIX := _square
+else
+  $(error OUTLINE is base or square, not '$(OUTLINE)')
+endif
+BPM_BUILD       ?= build/$(FLOW_BLOCK)
+COMMITTED_VIEWS := views$(if $(OUTLINE_SUFFIX),/$(OUTLINE))
+# The derivative takes the base's synthesized netlist, made once in its
+# build folder and copied into the derivative's.
+SYNTH_BUILD     := build/bpm
+
 # The ECO stage gives the final layout that sign-off, the checks and the
 # views read. One layout serves both speed grades.
 FINAL_STAGE = 8_eco
@@ -25,6 +50,12 @@ include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
+ifneq ($(SYNTH_BUILD),$(BPM_BUILD))
+$(BPM_BUILD)/1_synth.v: $(SYNTH_BUILD)/1_synth.v
+	@mkdir -p $(@D)
+	cp $(SYNTH_BUILD)/1_synth.v $(SYNTH_BUILD)/1_synth.sdc $(SYNTH_BUILD)/1_synth.registers.tsv $(@D)/
+endif
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -32,17 +63,18 @@ include scripts/checks.mk
 # the same layout at 1228.8 MHz.
 
 SIGNOFF        := signoff
-SIGNOFF_CONFIG      := signoff/bpm.toml
-SIGNOFF_1228_CONFIG := signoff/bpm_1228.toml
+SIGNOFF_NAME        := bpm$(OUTLINE_SUFFIX)
+SIGNOFF_CONFIG      := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_1228_CONFIG := signoff/$(SIGNOFF_NAME)_1228.toml
 SIGNOFF_OUT         := build/signoff
 SIGNOFF_CORES       ?= 8
 
 # The faster grade's design description: design.json with its clocks
-GRADE_DESIGN := build/grades/bpm_1228/design.json
+GRADE_DESIGN := build/grades/$(SIGNOFF_NAME)_1228/design.json
 
-$(GRADE_DESIGN): design.json signoff/bpm_1228.limits.toml scripts/grade_design.py
+$(GRADE_DESIGN): design.json signoff/$(SIGNOFF_NAME)_1228.limits.toml scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json signoff/bpm_1228.limits.toml $@
+	python3 scripts/grade_design.py design.json signoff/$(SIGNOFF_NAME)_1228.limits.toml $@
 
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)

@@ -8,11 +8,15 @@ FLOW_SDC      ?= constraints/bpm_flow.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 
-FLOW_ENV = DESIGN_NAME=bpm PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(FLOW_THREADS) \
+FLOW_ENV = DESIGN_NAME=bpm FLOW_BLOCK=$(FLOW_BLOCK) PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(FLOW_THREADS) \
            RESULTS_DIR=$(BPM_BUILD) REPORTS_DIR=$(BPM_REPORTS) SDC_FILE=$(FLOW_SDC) \
            FLOW_HOOKS=$(FLOW_HOOKS)
 
-FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl flow/bpm/setup.tcl $(FLOW_SDC) $(FLOW_HOOKS)
+# $(call block_files,NAME) is the block folder's file NAME, and the base's
+# as well where the derivative's file sources it.
+block_files = $(sort flow/bpm/$(1) flow/$(FLOW_BLOCK)/$(1))
+
+FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl $(call block_files,setup.tcl) $(FLOW_SDC) $(FLOW_HOOKS)
 
 # ============================================================================
 # Stage inputs by content
@@ -21,17 +25,17 @@ FLOW_COMMON := flow/lib/run.tcl flow/lib/stage.tcl flow/bpm/setup.tcl $(FLOW_SDC
 # stamp holds the checksums of a stage's inputs and is rewritten only when
 # they differ. The earlier stage's database is an input like the scripts.
 
-FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/bpm/floorplan.tcl flow/bpm/pins.csv \
+FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/$(FLOW_BLOCK)/floorplan.tcl flow/$(FLOW_BLOCK)/pins.csv \
                     flow/stages/2_floorplan.tcl
 SCAN_INPUTS      := $(BPM_BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
                     flow/stages/3_scan.tcl
-PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl flow/bpm/spares.tcl \
+PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl $(call block_files,spares.tcl) \
                     flow/stages/4_place.tcl
-CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) flow/bpm/clock.tcl flow/lib/scan.tcl \
+CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) $(call block_files,clock.tcl) flow/lib/scan.tcl \
                     flow/stages/5_cts.tcl
 ROUTE_INPUTS     := $(BPM_BUILD)/5_cts.odb $(FLOW_COMMON) flow/stages/6_route.tcl
 FINAL_INPUTS     := $(BPM_BUILD)/6_route.odb $(FLOW_COMMON) flow/stages/7_final.tcl
-ECO_INPUTS       := $(BPM_BUILD)/6_final.odb $(FLOW_COMMON) flow/bpm/eco.tcl \
+ECO_INPUTS       := $(BPM_BUILD)/6_final.odb $(FLOW_COMMON) $(call block_files,eco.tcl) \
                     flow/stages/8_eco.tcl
 
 define content_stamp
@@ -63,6 +67,41 @@ $(BPM_BUILD)/8_eco.inputs: FORCE | $(BPM_BUILD)/6_final.odb
 
 .PHONY: FORCE
 FORCE:
+
+# ============================================================================
+# Pin table of the square derivative
+# ============================================================================
+# flow/bpm_square/pins.csv is generated from the base's pin table for the
+# derivative's die and committed with its generator. make square-pins
+# writes it again; make check-square-pins holds the committed table equal
+# to the generator's, and its fault run swaps two neighbouring pins of a
+# copy, which must be caught.
+SQUARE_PINS_DIE = $(foreach name,die_width die_height,$(shell sed -n 's/^set $(name) *//p' flow/bpm_square/floorplan.tcl))
+SQUARE_PINS_DIR := build/square_pins
+SQUARE_PINS     ?= flow/bpm_square/pins.csv
+
+.PHONY: square-pins check-square-pins check-square-pins-fault
+square-pins: scripts/square_pins.py flow/bpm/pins.csv
+	python3 scripts/square_pins.py flow/bpm/pins.csv $(SQUARE_PINS_DIE) flow/bpm_square/pins.csv
+
+check-square-pins: scripts/square_pins.py flow/bpm/pins.csv
+	@mkdir -p $(SQUARE_PINS_DIR)
+	@python3 scripts/square_pins.py flow/bpm/pins.csv $(SQUARE_PINS_DIE) $(SQUARE_PINS_DIR)/pins.csv
+	@cmp -s $(SQUARE_PINS_DIR)/pins.csv $(SQUARE_PINS) \
+	  || (diff $(SQUARE_PINS_DIR)/pins.csv $(SQUARE_PINS) | head -n 6; \
+	      echo "FAIL square pins: $(SQUARE_PINS) differs from its generator's"; exit 1)
+	@echo "PASS square pins: $(SQUARE_PINS) equals its generator's"
+
+check-square-pins-fault:
+	@mkdir -p $(SQUARE_PINS_DIR)
+	@awk -F, 'NR > 1 && !done && $$2 == "north" && last ~ /,north,/ {print; print last; done = 1; last = ""; next} \
+	  {if (last != "") print last; last = $$0} END {if (last != "") print last}' \
+	  flow/bpm_square/pins.csv > $(SQUARE_PINS_DIR)/fault.csv
+	@if cmp -s $(SQUARE_PINS_DIR)/fault.csv flow/bpm_square/pins.csv; then echo "fault: no pins swapped"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-square-pins SQUARE_PINS=$(SQUARE_PINS_DIR)/fault.csv \
+	  > $(SQUARE_PINS_DIR)/fault.log 2>&1; then echo "fault: the table check passed two swapped pins"; exit 1; fi
+	@grep -m 1 '^FAIL square pins' $(SQUARE_PINS_DIR)/fault.log
+	@echo "fault: the two swapped pins were caught"
 
 # ============================================================================
 # Stages

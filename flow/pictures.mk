@@ -25,12 +25,12 @@ draw_pictures = @mkdir -p $(PICTURES_DIR) && $(FLOW_ENV) NUM_CORES=$(PICTURES_TH
 # Pictures
 # ============================================================================
 
-$(PICTURES_LAYOUT) &: $(PICTURES_DEF) flow/lib/pictures.tcl flow/bpm/setup.tcl
+$(PICTURES_LAYOUT) &: $(PICTURES_DEF) flow/lib/pictures.tcl $(call block_files,setup.tcl)
 	$(call draw_pictures,flow/lib/pictures.tcl,$(PICTURES_DEF),$(PICTURES_DIR)/pictures.log)
 	@grep -h -e "^tree:" -e "^picture:" $(PICTURES_DIR)/pictures.log
 
 $(PICTURES_DIR)/bpm_congestion.png: $(PICTURES_PLACED_DEF) flow/lib/pictures_congestion.tcl \
-                                    flow/bpm/setup.tcl
+                                    $(call block_files,setup.tcl)
 	$(call draw_pictures,flow/lib/pictures_congestion.tcl,$(PICTURES_PLACED_DEF),$(PICTURES_DIR)/congestion.log)
 	@grep -h -e "^route:" -e "^picture:" $(PICTURES_DIR)/congestion.log
 

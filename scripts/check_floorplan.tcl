@@ -5,7 +5,8 @@
 # Layout and stage
 set design      $::env(DESIGN_NAME)
 set check_stage $::env(CHECK_STAGE)
-set flow_dir    flow/$design
+set block_name  [expr {[info exists ::env(FLOW_BLOCK)] && $::env(FLOW_BLOCK) ne "" ? $::env(FLOW_BLOCK) : $design}]
+set flow_dir    flow/$block_name
 
 set views_only 1
 source $flow_dir/setup.tcl
@@ -38,12 +39,42 @@ proc near {a b tolerance} {
 # ============================================================================
 # Targets
 # ============================================================================
-# From the block specification (Floorplan, Clocks and modes) and the plan's
-# floorplan: outline, macro field, pins, scan and layers.
-
-set target_aspect        1.2
-set target_die           {282.96 237.60}
-set target_strip         30.0
+# From the block specification (Floorplan, Clocks and modes, Square
+# derivative) and the plan's floorplan: outline, macro field, pins, scan
+# and layers. The base (flow/bpm) holds release 1.3's outline at 1.2:1; the
+# square derivative (flow/bpm_square) is square within 2 percent, at most
+# 58,200 um2 and at least 60 percent starting utilization, with a 16 um
+# strip, an east column of at least 15 um beside the weight macros, its
+# pass-through pins over 30 um of the north and south edges, and a strap
+# pair of each grid layer within 3 um of every core edge.
+switch -- $block_name {
+  bpm {
+    set target_aspect        1.2
+    set target_aspect_slack  0.01
+    set target_die           {282.96 237.60}
+    set target_strip         30.0
+    set target_pass_pins     30.0
+    set target_die_area      ""
+    set target_start_util    ""
+    set target_column        ""
+    set target_edge_straps   ""
+  }
+  bpm_square {
+    set target_aspect        1.0
+    set target_aspect_slack  0.02
+    set target_die           {241.92 239.76}
+    set target_strip         16.0
+    set target_pass_pins     30.0
+    set target_die_area      58200.0
+    set target_start_util    60.0
+    set target_column        15.0
+    set target_edge_straps   3.0
+  }
+  default {
+    puts "FAIL block                   no targets for the block folder flow/$block_name"
+    exit 1
+  }
+}
 set target_channel       20.0
 set target_halo          2.0
 set target_top_layer     M7
@@ -61,6 +92,12 @@ proc setting {file name} {
   set text [read $handle]
   close $handle
   if {![regexp -line "^set $name +(\\S+)" $text -> value]} {
+    # A derivative's file that sources the base's file of the same name
+    # takes the settings that it leaves out from it.
+    set base flow/bpm/[file tail $file]
+    if {$file ne $base && [regexp -line "^source .* bpm [file tail $file]\\]\$" $text]} {
+      return [setting $base $name]
+    }
     error "no setting $name in $file"
   }
   return $value
@@ -71,7 +108,7 @@ set setup_file     $flow_dir/setup.tcl
 
 set outline_width  [setting $floorplan_file die_width]
 set outline_height [setting $floorplan_file die_height]
-verdict setting_aspect [near [expr {$outline_width / $outline_height}] $target_aspect 0.01] \
+verdict setting_aspect [near [expr {$outline_width / $outline_height}] $target_aspect $target_aspect_slack] \
   [format "outline %.2f x %.2f um" $outline_width $outline_height]
 verdict setting_strip [near [setting $floorplan_file strip_width] $target_strip 2.0] \
   "pass-through strip [setting $floorplan_file strip_width] um"
@@ -107,7 +144,12 @@ set core_y1 [um [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 set aspect [expr {$die_width / $die_height}]
-verdict outline_aspect [near $aspect $target_aspect 0.01] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
+verdict outline_aspect [near $aspect $target_aspect $target_aspect_slack] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
+if {$target_die_area ne ""} {
+  set die_area [expr {$die_width * $die_height}]
+  verdict outline_area [expr {$die_area <= $target_die_area}] \
+    [format "die %.0f um2, at most %.0f um2" $die_area $target_die_area]
+}
 
 # The outline was set at RTL freeze by 53 percent starting utilization and
 # is held since, so the utilization of a later netlist is reported only.
@@ -136,7 +178,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$check_stage eq "floorplan"} {
+if {$check_stage eq "floorplan" && $target_start_util ne ""} {
+  verdict utilization_start [expr {$utilization >= $target_start_util}] \
+    [format "%.1f%% of the core, macros included, at least %.0f%%" $utilization $target_start_util]
+} elseif {$check_stage eq "floorplan"} {
   puts [format "NOTE %-22s %.1f%% of the core, macros included" utilization_start $utilization]
 } else {
   puts [format "NOTE %-22s %.1f%% of the core after scan and repair" utilization_placed $utilization]
@@ -248,6 +293,47 @@ foreach inst $macros {
 }
 verdict macro_legal $legal $detail
 
+# The derivative's east column lies between the last grid column and the
+# weight macros, and holds their pin wires, registers and hold cells.
+if {$target_column ne ""} {
+  set grid_east 0.0
+  foreach slot {1b 3b} {
+    if {[dict exists $grid $slot]} {
+      set grid_east [expr {max($grid_east, [lindex [box [dict get $grid $slot]] 2])}]
+    }
+  }
+  set weight_west $core_x1
+  foreach inst $weights {
+    set weight_west [expr {min($weight_west, [lindex [box $inst] 0])}]
+  }
+  set column [expr {$weight_west - $grid_east}]
+  verdict east_column [expr {$column >= $target_column - $tolerance}] \
+    [format "%.2f um between the grid field and the weight macros, at least %.2f" $column $target_column]
+}
+
+# Density of the band between the macro rows: standard cells over the rows
+# whose centre lies in it, after placement.
+if {$check_stage eq "placed" && [dict size $grid] == 8} {
+  set band_y0 [lindex [box [dict get $grid 2a]] 3]
+  set band_y1 [lindex [box [dict get $grid 0a]] 1]
+  set band_rows 0.0
+  foreach row [$block getRows] {
+    lassign [list [um [[$row getBBox] xMin]] [um [[$row getBBox] yMin]] [um [[$row getBBox] xMax]] [um [[$row getBBox] yMax]]] x0 y0 x1 y1
+    if {($y0 + $y1) / 2.0 > $band_y0 && ($y0 + $y1) / 2.0 < $band_y1} {
+      set band_rows [expr {$band_rows + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  set band_cells 0.0
+  foreach inst $cells {
+    lassign [box $inst] x0 y0 x1 y1
+    if {($y0 + $y1) / 2.0 > $band_y0 && ($y0 + $y1) / 2.0 < $band_y1} {
+      set band_cells [expr {$band_cells + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  puts [format "NOTE %-22s %.0f um2 of cells on %.0f um2 of rows between the macro rows, %.1f%%" band_density \
+    $band_cells $band_rows [expr {$band_rows > 0 ? 100.0 * $band_cells / $band_rows : 0.0}]]
+}
+
 # ============================================================================
 # Pass-through strip and clock root
 # ============================================================================
@@ -355,18 +441,18 @@ proc edge_of {x y} {
 }
 
 set die_x_middle [expr {$die_width / 2.0}]
-set strip_x1 [expr {$core_x0 + $target_strip}]
+set pass_x1 [expr {$core_x0 + $target_pass_pins}]
 set pin_rules {
-  ul_in_*   top    {$x >= $core_x0 && $x <= $strip_x1}
-  ul_out_*  bottom {$x >= $core_x0 && $x <= $strip_x1}
+  ul_in_*   top    {$x >= $core_x0 && $x <= $pass_x1}
+  ul_out_*  bottom {$x >= $core_x0 && $x <= $pass_x1}
   up_*      left   1
   cp_*      left   1
   scan_*    left   1
   eg_*      right  {$y >= $die_height / 3.0 && $y <= 2.0 * $die_height / 3.0}
   clk_core  top    {abs($x - $die_x_middle) <= 1.0}
   rst_n     top    {abs($x - $die_x_middle) <= 15.0}
-  ul_clk    top    {$x >= $core_x0 && $x <= $strip_x1 + 15.0}
-  ul_rst_n  top    {$x >= $core_x0 && $x <= $strip_x1 + 15.0}
+  ul_clk    top    {$x >= $core_x0 && $x <= $pass_x1 + 15.0}
+  ul_rst_n  top    {$x >= $core_x0 && $x <= $pass_x1 + 15.0}
 }
 
 set unsided {}
@@ -404,6 +490,50 @@ foreach {pattern edge rule} $pin_rules {
     "$count pins on the $edge edge [lrange $faults 0 2]"
 }
 verdict pins_all_sided [expr {[llength $unsided] == 0}] "ports without a side: [lrange $unsided 0 4]"
+
+# The pass-through pins stay on M5, at the 0.096 um pitch of release 1.0.
+set off_layer {}
+foreach bterm [$block getBTerms] {
+  if {[string match ul_in_* [$bterm getName]] || [string match ul_out_* [$bterm getName]]} {
+    set place [pin_place $bterm]
+    if {$place ne "" && [lindex $place 2] ne "M5"} {
+      lappend off_layer "[$bterm getName] on [lindex $place 2]"
+    }
+  }
+}
+verdict pins_pass_through_m5 [expr {[llength $off_layer] == 0}] "pass-through pins off M5: [lrange $off_layer 0 2]"
+
+# Every side holds the pins of release 1.0's table, in the same order along
+# it, whatever the outline: the chip tiles the slices by that order.
+set base_sides {}
+set base_table [open flow/bpm/pins.csv]
+foreach line [split [read $base_table] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] pin side layer x y
+  dict lappend base_sides [dict get {north top south bottom west left east right} $side] \
+    [list $pin [expr {$side in {north south} ? $x : $y}]]
+}
+close $base_table
+set order_faults {}
+foreach edge {top bottom left right} {
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set place [pin_place $bterm]
+    if {$place ne "" && [edge_of {*}[lrange $place 0 1]] eq $edge} {
+      lassign $place x y
+      lappend placed [list [$bterm getName] [expr {$edge in {top bottom} ? $x : $y}]]
+    }
+  }
+  set wanted [lmap item [lsort -real -index 1 [dict get $base_sides $edge]] {lindex $item 0}]
+  set found  [lmap item [lsort -real -index 1 $placed] {lindex $item 0}]
+  if {$wanted ne $found} {
+    lappend order_faults "$edge edge"
+  }
+}
+verdict pins_base_order [expr {[llength $order_faults] == 0}] \
+  "sides and order of release 1.0's pin table [expr {[llength $order_faults] ? "differ on $order_faults" : "kept"}]"
 
 # Each bus runs in bit order along its edge.
 set disordered {}
@@ -469,6 +599,58 @@ foreach net [$block getNets] {
 }
 set supply_layers [lsort $supply_layers]
 verdict layers_supply [expr {"M8" in $supply_layers && "M9" in $supply_layers}] "supply wires on $supply_layers"
+
+# The derivative's grid puts a strap pair of each layer from M5 to M9
+# within 3 um of every core edge that the layer runs along: the nearer
+# strap of the pair lies within 3 um of the edge, and its partner of the
+# other supply follows at no more than the strap width of spacing. A strap
+# is a supply wire at least 10 um long; vertical layers serve the west and
+# east edges, horizontal ones the south and north edges.
+if {$target_edge_straps ne ""} {
+  set far {}
+  foreach layer {M5 M6 M7 M8 M9} {
+    set gaps [dict create]
+    set strap_width 0.0
+    foreach net_name {VDD VSS} {
+      foreach edge {west east south north} {
+        dict set gaps $net_name $edge 1e9
+      }
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+            continue
+          }
+          set x0 [um [$shape xMin]]; set y0 [um [$shape yMin]]
+          set x1 [um [$shape xMax]]; set y1 [um [$shape yMax]]
+          if {$y1 - $y0 >= 10.0 && $y1 - $y0 > $x1 - $x0} {
+            set strap_width [expr {max($strap_width, $x1 - $x0)}]
+            dict set gaps $net_name west [expr {min([dict get $gaps $net_name west], $x0 - $core_x0)}]
+            dict set gaps $net_name east [expr {min([dict get $gaps $net_name east], $core_x1 - $x1)}]
+          } elseif {$x1 - $x0 >= 10.0} {
+            set strap_width [expr {max($strap_width, $y1 - $y0)}]
+            dict set gaps $net_name south [expr {min([dict get $gaps $net_name south], $y0 - $core_y0)}]
+            dict set gaps $net_name north [expr {min([dict get $gaps $net_name north], $core_y1 - $y1)}]
+          }
+        }
+      }
+    }
+    foreach edge [expr {$layer in {M5 M7 M9} ? {west east} : {south north}}] {
+      set power  [dict get $gaps VDD $edge]
+      set ground [dict get $gaps VSS $edge]
+      set near [expr {min($power, $ground)}]
+      set step [expr {abs($power - $ground)}]
+      lappend edge_gaps [format "%s %s %.2f" $layer $edge $near]
+      if {$near > $target_edge_straps || $step > 2 * $strap_width + $tolerance} {
+        lappend far [format "%s %s: VDD %s, VSS %s" $layer $edge \
+          [expr {$power > 1e8 ? "none" : [format "%.2f um" $power]}] \
+          [expr {$ground > 1e8 ? "none" : [format "%.2f um" $ground]}]]
+      }
+    }
+  }
+  set widest [lindex [lsort -real -index 2 -decreasing $edge_gaps] 0]
+  verdict power_edge_straps [expr {[llength $far] == 0}] \
+    "strap pairs of M5 to M9 within $target_edge_straps um of every core edge, farthest [lrange $widest 0 1] at [lindex $widest 2] um [expr {[llength $far] ? "missed: [lrange $far 0 3]" : ""}]"
+}
 
 # ============================================================================
 # Scan chains

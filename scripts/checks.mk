@@ -479,9 +479,9 @@ check-spares-fault: scripts/check_spares.py
 # with the sign-off's parasitics of each corner, so that its figures stand
 # beside the sign-off's.
 
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/bpm$(GRADE)
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)$(GRADE)
 TABLE_DEF   ?= $(BPM_BUILD)/$(FINAL_STAGE).def
-TABLE_FILE  ?= doc/path_groups$(GRADE).rst
+TABLE_FILE  ?= doc/path_groups$(OUTLINE_SUFFIX)$(GRADE).rst
 TABLE_MODES := func shift
 MODE_SDC     = constraints/bpm_$(1)$(if $(filter func,$(1)),$(GRADE)).sdc
 
@@ -617,7 +617,7 @@ BREAKDOWN_FILE ?= $(BPM_REPORTS)/breakdown.txt
 breakdown: scripts/breakdown.py
 	@mkdir -p $(BPM_REPORTS)
 	python3 scripts/breakdown.py --build $(BPM_BUILD) --power $(SIGNOFF_RUN)/power/instances.tsv \
-	  --limits signoff/bpm.limits.toml > $(BREAKDOWN_FILE)
+	  --limits signoff/$(SIGNOFF_NAME).limits.toml > $(BREAKDOWN_FILE)
 	@echo "breakdown: $(BREAKDOWN_FILE)"
 
 # ============================================================================

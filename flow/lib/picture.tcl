@@ -3,8 +3,9 @@
 # ============================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set block_dir $flow_dir/[expr {[info exists ::env(FLOW_BLOCK)] && $::env(FLOW_BLOCK) ne "" ? $::env(FLOW_BLOCK) : $::env(DESIGN_NAME)}]
 set views_only 1
-source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
+source $block_dir/setup.tcl
 read_def $::env(PICTURE_DEF)
 
 # Supply straps would hide the cells, so only cells, macros and pins show.

@@ -5,11 +5,12 @@
 # The views come first so that the DEF can be read, and the whole setup
 # after it for the routing layers, which need the design in place.
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set block_dir $flow_dir/[expr {[info exists ::env(FLOW_BLOCK)] && $::env(FLOW_BLOCK) ne "" ? $::env(FLOW_BLOCK) : $::env(DESIGN_NAME)}]
 set views_only 1
-source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
+source $block_dir/setup.tcl
 read_def $::env(PICTURE_DEF)
 unset views_only
-source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
+source $block_dir/setup.tcl
 
 set picture_dir $::env(PICTURE_DIR)
 set width       $::env(PICTURE_WIDTH)

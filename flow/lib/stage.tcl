@@ -4,6 +4,10 @@
 
 set flow_dir    [file dirname [file dirname [file normalize [info script]]]]
 set design      $::env(DESIGN_NAME)
+# The block folder holds an outline's setup, floorplan, clock, spare and ECO
+# files: flow/bpm for the base outline, flow/bpm_square for the derivative.
+# FLOW_BLOCK names it; without it the folder takes the design's name.
+set block_dir   $flow_dir/[expr {[info exists ::env(FLOW_BLOCK)] && $::env(FLOW_BLOCK) ne "" ? $::env(FLOW_BLOCK) : $design}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
@@ -12,11 +16,11 @@ file mkdir $results_dir $reports_dir
 # Open and save
 # ----------------------------------------------------------------------------
 proc open_stage {previous {constraints ""}} {
-  global flow_dir design results_dir
+  global flow_dir block_dir design results_dir
   if {$previous ne ""} {
     read_db $results_dir/$previous.odb
   }
-  uplevel #0 [list source $flow_dir/$design/setup.tcl]
+  uplevel #0 [list source $block_dir/setup.tcl]
   # The router's own options, by variable, from the file that FLOW_HOOKS
   # names; a named file that is missing stops the stage.
   if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 open_stage ""
 check_constraints $reports_dir/2_floorplan_constraints.rpt
 
-source $flow_dir/$design/floorplan.tcl
+source $block_dir/floorplan.tcl
 
 check_macros
 check_supplies -floorplanning

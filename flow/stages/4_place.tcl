@@ -17,7 +17,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ----------------------------------------------------------------------------
 # The modules join the placed cells before the chains are stitched, so that
 # their flip-flops take part in scan.
-source $flow_dir/$design/spares.tcl
+source $block_dir/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains and scan enable

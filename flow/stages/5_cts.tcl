@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. lib stage.tcl]
 
 open_stage 4_place
-source $flow_dir/$design/clock.tcl
+source $block_dir/clock.tcl
 source $flow_dir/lib/scan.tcl
 
 # ----------------------------------------------------------------------------

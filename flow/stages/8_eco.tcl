@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 set ::clock_tree_built 1
 open_stage 6_final
 set_propagated_clock [all_clocks]
-source $flow_dir/$design/eco.tcl
+source $block_dir/eco.tcl
 
 read_eco_parasitics $results_dir/8_eco_before.spef
 report_clock_slack before

@@ -11,7 +11,7 @@ file mkdir $views_dir
 
 read_db $views_db
 set views_only 1
-source $flow_dir/$design/setup.tcl
+source $block_dir/setup.tcl
 set_thread_count $::env(NUM_CORES)
 
 # Committed views carry this line first. The writers' own first comment line

@@ -1,0 +1,6 @@
+# ============================================================================
+# spares.tcl  Spare cell modules of the square derivative
+# ============================================================================
+# The base's script serves the derivative unchanged: it finds its cells,
+# pins and tiles from the design and the floorplan, not from the outline.
+source [file join [file dirname [file normalize [info script]]] .. bpm spares.tcl]
