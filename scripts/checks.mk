@@ -505,10 +505,12 @@ path-table: $(TABLE_SCRIPTS) $(foreach mode,$(TABLE_MODES),$(call MODE_SDC,$(mod
 	tclsh scripts/path_document.tcl $(TABLE_FILE) "make path-table on $(TABLE_DEF)" $(TABLE_DATA) \
 	  > $(CHECK_DIR)/path_table_document.log 2>&1; \
 	scripts/check_log.sh $(CHECK_DIR)/path_table_document.log $$? path_groups path_exceptions \
-	  path_signoff_unexplained
+	  path_signoff_unexplained path_rows path_core_modules
 
 # The multicycle exception loses the comment that gives its reason. Then
 # the layout before the ECO, which the sign-off did not judge, is given.
+# Last, a pair's exception row and the worst module of the clk_core margin
+# are dropped before their checks.
 TABLE_FAULT_SDC := $(CHECK_DIR)/fault/path_table/bpm_func.sdc
 TABLE_FAULT_DEF ?= $(BPM_BUILD)/6_final.def
 
@@ -532,6 +534,14 @@ path-table-fault: $(TABLE_SCRIPTS) $(call MODE_SDC,func)
 	@grep -m 1 '^FAIL timing .* is not the layout that' $(CHECK_DIR)/path_table_layout_fault.log \
 	  || (echo "fault: the path table failed otherwise"; tail -n 5 $(CHECK_DIR)/path_table_layout_fault.log; exit 1)
 	@echo "fault: the layout that the sign-off did not judge was caught"
+	@if $(call layout_check,scripts/path_table.tcl,$(CHECK_DIR)/path_table_rows_fault.log, \
+	  $(TABLE_SETTINGS) CHECK_MODE=func CHECK_SDC=$(call MODE_SDC,func) CHECK_SCENE=slow \
+	  TABLE_DATA=$(CHECK_DIR)/path_table_rows_fault.data PATH_TABLE_FAULT="split module"); then \
+	  echo "fault: the path table took rows that miss endpoints"; exit 1; fi
+	@grep -m 1 '^FAIL path_table the rows of clk_half to clk_core .* cover' $(CHECK_DIR)/path_table_rows_fault.log \
+	  && grep -m 1 '^FAIL path_table the modules of clk_core to clk_core hold' $(CHECK_DIR)/path_table_rows_fault.log \
+	  || (echo "fault: the path table failed otherwise"; tail -n 5 $(CHECK_DIR)/path_table_rows_fault.log; exit 1)
+	@echo "fault: the dropped exception row and module were caught"
 
 # ============================================================================
 # Hold classes

@@ -25,7 +25,7 @@ foreach file $data_files {
   set handle [open $file]
   set data [read $handle]
   close $handle
-  foreach key {scene mode run sdc clocks rows exceptions compared signoff overall figures} {
+  foreach key {scene mode run sdc clocks rows exceptions splits spread compared signoff overall figures} {
     if {[catch {dict exists $data $key} found] || !$found} {
       stop "$file holds no $key"
     }
@@ -102,15 +102,37 @@ proc table {out header rows} {
 # Groups
 # ============================================================================
 # Endpoint counts and exceptions are those of the slow corner. The fast
-# corner must list the same pairs.
+# corner must list the same pairs, and split them into the same rows.
+
+proc group_rows {from to relation slow_parts fast_parts} {
+  set rows {}
+  foreach slow_part $slow_parts fast_part $fast_parts {
+    lassign $slow_part notes endpoints setup_slow hold_slow
+    lassign $fast_part fast_notes - setup_fast hold_fast
+    if {$fast_notes ne $notes} {
+      stop "$from to $to is split into different rows at slow and fast"
+    }
+    lappend rows [list $from $to $relation $endpoints [expr {$notes eq "" ? "none" : $notes}] \
+      {*}[lmap worst [list $setup_slow $setup_fast $hold_slow $hold_fast] {number [lindex $worst 0]}]]
+  }
+  return $rows
+}
 
 set related {}
 set others {}
+set pair_count 0
+set related_count 0
+set split_text {}
 foreach mode $modes {
   set slow_rows [dict get $measured($mode,slow) rows]
   set fast_rows [dict get $measured($mode,fast) rows]
+  set slow_splits [dict get $measured($mode,slow) splits]
+  set fast_splits [dict get $measured($mode,fast) splits]
   if {[llength $slow_rows] != [llength $fast_rows]} {
     stop "$mode holds [llength $slow_rows] pairs at slow and [llength $fast_rows] at fast"
+  }
+  if {[lsort [dict keys $slow_splits]] ne [lsort [dict keys $fast_splits]]} {
+    stop "$mode splits [join [dict keys $slow_splits] {, }] at slow and [join [dict keys $fast_splits] {, }] at fast"
   }
   foreach slow_row $slow_rows fast_row $fast_rows {
     lassign $slow_row from to relation endpoints notes setup_slow hold_slow
@@ -118,21 +140,71 @@ foreach mode $modes {
     if {$fast_from ne $from || $fast_to ne $to} {
       stop "the corners of $mode list the pairs in different orders"
     }
-    set row [list $from $to $relation $endpoints [expr {$notes eq "" ? "none" : $notes}] \
-      {*}[lmap worst [list $setup_slow $setup_fast $hold_slow $hold_fast] {number [lindex $worst 0]}]]
+    incr pair_count
+    if {[dict exists $slow_splits "$from $to"]} {
+      set split_entry [dict get $slow_splits "$from $to"]
+      set parts [dict get $split_entry parts]
+      set counts [lmap part $parts {lindex $part 1}]
+      if {[::tcl::mathop::+ {*}$counts] - [dict get $split_entry shared] != $endpoints} {
+        stop "the rows of $from to $to in $mode hold [join $counts { + }] endpoints, [dict get $split_entry shared]\
+          of them in two rows, not $endpoints"
+      }
+      set pair_rows [group_rows $from $to $relation $parts [dict get $fast_splits "$from $to" parts]]
+      set shared [dict get $split_entry shared]
+      lappend split_text "$from to $to is given in [llength $pair_rows] rows, and [expr {$shared ? "$shared of its\
+        endpoints are reached by both kinds of path, so they are counted in both" : "no endpoint is reached by\
+        both kinds of path"}]."
+    } else {
+      set pair_rows [group_rows $from $to $relation [list [list $notes $endpoints $setup_slow $hold_slow]] \
+        [list [list $notes $endpoints $setup_fast $hold_fast]]]
+    }
     if {$from in $related_clocks && $to in $related_clocks} {
       if {$mode ne "func"} {
         stop "$mode holds the related clocks, which belong to func"
       }
-      lappend related $row
+      incr related_count
+      lappend related {*}$pair_rows
     } else {
-      lappend others [linsert $row 0 $mode]
+      lappend others {*}[lmap row $pair_rows {linsert $row 0 $mode}]
     }
   }
 }
-if {[llength $related] != [llength $related_clocks] ** 2} {
-  stop "[llength $related] pairs of the related clocks, not [expr {[llength $related_clocks] ** 2}]"
+if {$related_count != [llength $related_clocks] ** 2} {
+  stop "$related_count pairs of the related clocks, not [expr {[llength $related_clocks] ** 2}]"
 }
+
+# ============================================================================
+# Setup margin of clk_core by module
+# ============================================================================
+# The modules must add up to the clk_core pair of the table at the slow
+# corner, and their worst path must be the pair's.
+
+set spread [dict get $measured(func,slow) spread]
+set margin_limits [dict get $spread limits]
+set core_row [lsearch -exact -inline -index 1 [lsearch -exact -all -inline -index 0 \
+  [dict get $measured(func,slow) rows] clk_core] clk_core]
+set module_rows {}
+set totals [lrepeat [llength $margin_limits] 0]
+set module_endpoints 0
+foreach entry [dict get $spread modules] {
+  lassign $entry module endpoints worst path
+  set counts [lrange $entry 4 end]
+  incr module_endpoints $endpoints
+  set totals [lmap total $totals count $counts {expr {$total + $count}}]
+  lappend module_rows [list $module $endpoints [number $worst] {*}$counts $path]
+}
+if {[llength $module_rows] == 0} {
+  stop "no module of clk_core to clk_core in func at slow"
+}
+if {$module_endpoints != [lindex $core_row 3]} {
+  stop "the modules of clk_core to clk_core hold $module_endpoints endpoints, not [lindex $core_row 3]"
+}
+if {![same [lindex $module_rows 0 2] [lindex $core_row 5 0]]} {
+  stop "the worst module of clk_core to clk_core reads [lindex $module_rows 0 2] ps, the pair\
+    [number [lindex $core_row 5 0]] ps"
+}
+lappend module_rows [list "every module" $module_endpoints [lindex $module_rows 0 2] {*}$totals \
+  [lindex $core_row 5 1]]
 
 # ============================================================================
 # Comparison with the sign-off
@@ -257,6 +329,16 @@ puts $out ""
 puts $out "The table lists every path group among clk_core, clk_half and clk_quarter in the func mode, with"
 puts $out "the worst setup and hold slack at SS and FF."
 puts $out ""
+puts $out "A pair with paths both under a path exception and outside every exception has a row for its"
+puts $out "single-cycle paths, marked \"none\", and a row for the paths that each exception selects."
+puts $out "Exceptions with the same -from, -to and -through options share a row. The paths of an exception"
+puts $out "were measured with its own options. The exceptions were then all set false in the same session,"
+puts $out "and the paths of the pair that remained were taken as its single-cycle paths. The rows of a pair"
+puts $out "must cover exactly its endpoints, and their worst slack must be the pair's, or the run fails."
+if {[llength $split_text]} {
+  puts $out [join $split_text " "]
+}
+puts $out ""
 set header {From To Relation Endpoints Exception {Setup SS} {Setup FF} {Hold SS} {Hold FF}}
 table $out $header $related
 
@@ -287,7 +369,20 @@ if {[llength $exception_rows] == 0} {
 }
 table $out {Mode Exception Paths Endpoints Reason} $exception_rows
 
-puts $out "4 Comparison with the sign-off"
+puts $out "4 Setup margin of clk_core by module"
+puts $out "------------------------------------"
+puts $out ""
+puts $out "The table gives the setup slack of the clk_core to clk_core endpoints in the func mode at SS by"
+puts $out "module instance, worst first. The instance is the first level of the endpoint's name, with a"
+puts $out "generate scope joined to the instance in it (g_layer\[1\].grid_bank). Endpoints outside every"
+puts $out "module, among them the output ports timed on clk_core, form the row \"top level\". Each endpoint"
+puts $out "is counted once, with its worst path, so the modules add up to the endpoints of the pair in"
+puts $out "section 1, and a count under a limit is of endpoints whose slack is below it."
+puts $out ""
+table $out [list Module Endpoints {Setup SS} {*}[lmap limit $margin_limits {string cat "Under $limit ps"}] \
+  {Worst path}] $module_rows
+
+puts $out "5 Comparison with the sign-off"
 puts $out "------------------------------"
 puts $out ""
 puts $out "The sign-off times one mode at one corner in each session and reports the worst path of each"
@@ -307,7 +402,7 @@ puts $out "The report's [join $overall_text { and its }], because the sign-off t
 puts $out "modes and its SS, TT and FF corners."
 puts $out ""
 
-puts $out "5 Run"
+puts $out "6 Run"
 puts $out "-----"
 puts $out ""
 puts $out "The figures come from $run_name at commit $commit."
@@ -339,9 +434,11 @@ if {[dict get $measured(func,slow) signoff spef_sha] eq [dict get $measured(func
 close $out
 
 puts "FIGURE path_signoff_unexplained $unexplained"
-puts "FIGURE path_groups [expr {[llength $related] + [llength $others]}]"
+puts "FIGURE path_groups $pair_count"
+puts "FIGURE path_rows [expr {[llength $related] + [llength $others]}]"
+puts "FIGURE path_core_modules [expr {[llength $module_rows] - 1}]"
 puts "FIGURE path_exceptions [llength $exception_rows]"
 if {$unexplained > 0} {
   stop "$unexplained figures differ from the sign-off's without a cause, written to $document_file"
 }
-puts "PASS path_table [expr {[llength $related] + [llength $others]}] groups written to $document_file"
+puts "PASS path_table $pair_count groups in [expr {[llength $related] + [llength $others]}] rows written to $document_file"

@@ -1,8 +1,9 @@
 # ============================================================================
 # path_table.tcl  Path groups of one mode at one corner
 # ============================================================================
-# Run once a mode and corner. The groups, their exceptions, worst slack and
-# the sign-off's figures of the mode and corner go to TABLE_DATA, from which
+# Run once a mode and corner. The groups, their exceptions, worst slack,
+# the split of a pair into single-cycle and exception rows, the clk_core
+# margin by module and the sign-off's figures go to TABLE_DATA, from which
 # path_document.tcl writes the document.
 
 set related_clocks {clk_core clk_half clk_quarter}
@@ -19,6 +20,26 @@ foreach name {CHECK_SIGNOFF CHECK_MODE CHECK_SDC TABLE_DATA} {
   }
 }
 set mode $::env(CHECK_MODE)
+
+# A fault run drops the last row of each split pair (split) or the first
+# module of the clk_core margin (module), so that their checks must fail.
+set faults [expr {[info exists ::env(PATH_TABLE_FAULT)] ? $::env(PATH_TABLE_FAULT) : ""}]
+foreach fault $faults {
+  if {$fault ni {split module}} {
+    stop "PATH_TABLE_FAULT names no fault '$fault'"
+  }
+}
+
+# A failed consistency check is reported, and the run stops after all of them
+set problems 0
+proc problem {message} {
+  puts "FAIL path_table $message"
+  incr ::problems
+}
+
+proc differ {first second} {
+  return [expr {$first eq "" || $second eq "" ? $first ne $second : abs($first - $second) > 0.01}]
+}
 
 # ============================================================================
 # Exceptions and their reasons
@@ -149,6 +170,10 @@ proc describe {command arguments} {
   return [join $words " "]
 }
 
+proc end_names {ends} {
+  return [lsort -unique [lmap end $ends {get_full_name [get_property $end endpoint]}]]
+}
+
 # Launch and capture of every path end: a clock, or an unclocked port
 proc end_pair {end} {
   set launch [clock_name $end startpoint_clock]
@@ -163,6 +188,7 @@ proc end_pair {end} {
 }
 
 set exceptions {}
+set exception_queries {}
 foreach entry $statements {
   lassign $entry statement reason
   set command [lindex $statement 0]
@@ -180,11 +206,12 @@ foreach entry $statements {
     set ends [find_timing_paths {*}$query -unconstrained -group_path_count 100000 -endpoint_path_count 1]
   }
   set pairs [lsort -unique [lmap end $ends {end_pair $end}]]
-  set endpoints [llength [lsort -unique [lmap end $ends {get_full_name [get_property $end endpoint]}]]]
+  set endpoints [llength [end_names $ends]]
   if {$endpoints == 0} {
     stop "'$statement' covers no path in $mode"
   }
   lappend exceptions [list [describe $command $arguments] $reason $pairs $endpoints]
+  lappend exception_queries $query
   puts "path_table: [describe $command $arguments] on $endpoints endpoints of [join $pairs {, }]: $reason"
 }
 
@@ -209,6 +236,8 @@ proc relation {from to} {
 }
 
 set rows {}
+set pair_endpoints {}
+set core_ends {}
 foreach from $clocks {
   foreach to $clocks {
     set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
@@ -222,6 +251,14 @@ foreach from $clocks {
       continue
     }
     set setup [worst_of $ends]
+
+    # The next search frees these ends, so their figures are read before it
+    dict set pair_endpoints "$from $to" [end_names $ends]
+    if {$from eq "clk_core" && $to eq "clk_core"} {
+      set core_ends [lmap end $ends {list [get_full_name [get_property $end endpoint]] [end_slack $end] \
+                                       [path_text $end]}]
+    }
+
     set hold [worst_of [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
                           -group_path_count 1 -endpoint_path_count 1]]
     set notes [lmap exception $exceptions {
@@ -229,10 +266,70 @@ foreach from $clocks {
       lindex $exception 0
     }]
     lappend rows [list $from $to $relation $endpoints [join $notes ", "] $setup $hold]
+    if {$from eq "clk_core" && $to eq "clk_core"} {
+      set core_row [lindex $rows end]
+    }
     foreach kind {setup hold} worst [list $setup $hold] {
       if {$worst ne ""} {
         puts [format "FIGURE path_%s_%s_%s_%s_%s_ps %.1f" $mode $from $to $kind $scene [lindex $worst 0]]
       }
+    }
+  }
+}
+
+# ============================================================================
+# Setup margin of clk_core by module
+# ============================================================================
+# An endpoint belongs to the module instance at the first level of its
+# name. A generate scope such as g_layer[1] is joined to the instance in it.
+
+set margin_limits {25 50 100}
+
+proc module_of {name} {
+  if {[regexp {^((?:g_\w+\[\d+\]\.)*[^./]+)\.} $name - module]} {
+    return $module
+  }
+  return "top level"
+}
+
+set module_ends {}
+foreach end $core_ends {
+  dict lappend module_ends [module_of [lindex $end 0]] [lrange $end 1 2]
+}
+set spread {}
+dict for {module ends} $module_ends {
+  set slacks [lmap end $ends {lindex $end 0}]
+  set worst [lindex [lsort -real -index 0 $ends] 0]
+  set under [lmap limit $margin_limits {
+    set count 0
+    foreach slack $slacks {
+      if {$slack < $limit} {
+        incr count
+      }
+    }
+    set count
+  }]
+  lappend spread [list $module [llength $ends] {*}$worst {*}$under]
+}
+set spread [lsort -real -index 2 $spread]
+if {"module" in $faults} {
+  set spread [lrange $spread 1 end]
+}
+
+# The modules must hold every endpoint and the worst path of the pair
+if {[llength $core_ends]} {
+  set total [::tcl::mathop::+ {*}[lmap entry $spread {lindex $entry 1}]]
+  if {$total != [lindex $core_row 3]} {
+    problem "the modules of clk_core to clk_core hold $total endpoints, not [lindex $core_row 3]"
+  }
+  set worst [expr {[llength $spread] ? [lindex $spread 0 2] : ""}]
+  if {[differ $worst [lindex $core_row 5 0]]} {
+    problem "the worst module of clk_core to clk_core reads '$worst' ps, the pair [lindex $core_row 5 0] ps"
+  }
+  foreach entry $spread {
+    set counts [lrange $entry 4 end]
+    if {[lsort -integer $counts] ne $counts || [lindex $counts end] > [lindex $entry 1]} {
+      problem "the endpoint counts of [lindex $entry 0] under $margin_limits ps read $counts of [lindex $entry 1]"
     }
   }
 }
@@ -330,6 +427,96 @@ foreach kind {setup hold} delay {max min} {
 }
 
 # ============================================================================
+# Single-cycle and exception paths of each pair
+# ============================================================================
+# The paths of an exception are those that its own -from, -to and -through
+# select, and exceptions with the same selection share a row. They are
+# measured first. Every selection is then set false, so that the pair's
+# remaining paths are its single-cycle paths. This comes last, because the
+# false paths change every later measurement of the session.
+
+proc pair_only {pair ends} {
+  return [lmap end $ends {if {[end_pair $end] ne $pair} continue; set end}]
+}
+
+set selections {}
+foreach exception $exceptions query $exception_queries {
+  dict lappend selections $query [lindex $exception 0]
+  dict set selection_pairs $query [lindex $exception 2]
+}
+
+set parts {}
+foreach row $rows {
+  set pair [lrange $row 0 1]
+  dict for {query notes} $selections {
+    if {$pair ni [dict get $selection_pairs $query]} {
+      continue
+    }
+    set setup_ends [pair_only $pair [find_timing_paths {*}$query -path_delay max \
+                                       -group_path_count 100000000 -endpoint_path_count 1]]
+    set part [list [join $notes ", "] [end_names $setup_ends] [worst_of $setup_ends]]
+    lappend part [worst_of [pair_only $pair [find_timing_paths {*}$query -path_delay min \
+                                               -group_path_count 100000000 -endpoint_path_count 1]]]
+    dict lappend parts $pair $part
+  }
+}
+
+foreach query [dict keys $selections] {
+  set_false_path {*}$query
+}
+
+set splits {}
+dict for {pair exception_parts} $parts {
+  lassign $pair from to
+  set setup_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                    -group_path_count 100000000 -endpoint_path_count 1]
+  set part [list "" [end_names $setup_ends] [worst_of $setup_ends]]
+  lappend part [worst_of [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                            -group_path_count 1 -endpoint_path_count 1]]
+  set pair_parts $exception_parts
+  if {[llength [lindex $part 1]] || [lindex $part 3] ne ""} {
+    set pair_parts [linsert $pair_parts 0 $part]
+  }
+  if {[llength $pair_parts] < 2} {
+    continue
+  }
+  if {"split" in $faults} {
+    set pair_parts [lrange $pair_parts 0 end-1]
+  }
+
+  # The rows must hold the pair's endpoints and worst paths between them
+  set row [lsearch -exact -inline -index 1 [lsearch -exact -all -inline -index 0 $rows $from] $to]
+  set names [dict get $pair_endpoints $pair]
+  set union [lsort -unique [concat {*}[lmap part $pair_parts {lindex $part 1}]]]
+  set counts [lmap part $pair_parts {llength [lindex $part 1]}]
+  if {$union ne $names} {
+    problem "the rows of $from to $to ([join $counts { + }] endpoints) cover [llength $union] of its\
+      [llength $names] endpoints"
+  }
+  foreach kind {setup hold} column {2 3} row_column {5 6} {
+    set worst [lmap part $pair_parts {
+      if {[lindex $part $column] eq ""} continue
+      lindex $part $column 0
+    }]
+    set worst [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : ""}]
+    if {[differ $worst [lindex $row $row_column 0]]} {
+      problem "the worst $kind of the rows of $from to $to reads '$worst' ps, the pair\
+        '[lindex $row $row_column 0]' ps"
+    }
+  }
+  set shared [expr {[::tcl::mathop::+ {*}$counts] - [llength $union]}]
+  lappend splits $pair [dict create shared $shared parts [lmap part $pair_parts {
+    lassign $part part_notes part_ends part_setup part_hold
+    list $part_notes [llength $part_ends] $part_setup $part_hold
+  }]]
+  puts "path_table: $from to $to in [llength $pair_parts] rows of [join $counts { + }] endpoints, $shared in two"
+}
+
+if {$problems} {
+  stop "$problems consistency checks failed"
+}
+
+# ============================================================================
 # Measured data
 # ============================================================================
 
@@ -341,6 +528,8 @@ puts $out [list sdc $sdc_file]
 puts $out [list clocks [lmap clock $clocks {list $clock [get_property [get_clocks $clock] period]}]]
 puts $out [list rows $rows]
 puts $out [list exceptions $exceptions]
+puts $out [list splits $splits]
+puts $out [list spread [dict create limits $margin_limits modules $spread]]
 puts $out [list compared $compared]
 puts $out [list signoff $signoff]
 puts $out [list overall [dict create setup [signoff_figure setup_slack_ns] hold [signoff_figure hold_slack_ns]]]
@@ -349,4 +538,6 @@ close $out
 
 puts "FIGURE path_groups_${mode}_$scene [llength $rows]"
 puts "FIGURE path_exceptions_${mode}_$scene [llength $exceptions]"
+puts "FIGURE path_split_pairs_${mode}_$scene [dict size $splits]"
+puts "FIGURE path_core_modules_${mode}_$scene [llength $spread]"
 puts "PASS path_table $mode $scene: [llength $rows] groups measured into $::env(TABLE_DATA)"
