@@ -88,17 +88,17 @@ SIGNOFF_1228_SOURCE_CHECKS ?= lock,design,bench
 .PHONY: signoff-source
 signoff-source: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_SOURCE_CHECKS) \
-	  --out $(SIGNOFF_OUT)/source
+	  --out $(SIGNOFF_OUT)/source$(OUTLINE_SUFFIX)
 	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_1228_SOURCE_CHECKS) \
-	  --out $(SIGNOFF_OUT)/source_1228
+	  --out $(SIGNOFF_OUT)/source$(OUTLINE_SUFFIX)_1228
 
 # Constraints and taps on the placed design, at each grade
 .PHONY: early
 early: $(BPM_BUILD)/4_place.odb $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BPM_BUILD)/4_place.def \
-	  --out $(SIGNOFF_OUT)/early
+	  --out $(SIGNOFF_OUT)/early$(OUTLINE_SUFFIX)
 	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) --early $(BPM_BUILD)/4_place.def \
-	  --out $(SIGNOFF_OUT)/early_1228
+	  --out $(SIGNOFF_OUT)/early$(OUTLINE_SUFFIX)_1228
 
 # ============================================================================
 # Equivalence of the placed netlist
@@ -135,7 +135,7 @@ signoff-1228-run: eco views $(GRADE_DESIGN)
 # tables and the hold classes read their parasitics. The checks that read
 # the functional constraints or a sign-off run are made at each grade.
 .PHONY: own-checks
-own-checks: checks grade-checks-1228 mutant-phase bench-random
+own-checks: checks grade-checks-1228 mutant-phase bench-random $(if $(OUTLINE_SUFFIX),check-base-layout-fault)
 
 .PHONY: grade-checks-1228
 grade-checks-1228:
@@ -149,6 +149,36 @@ signoff: eco views
 	exit $$status
 
 # ============================================================================
+# Release 1.3's layout from this main
+# ============================================================================
+# The derivative's release is made from a main that still builds release
+# 1.3's layout byte for byte: make check-base-layout builds the base outline
+# to its final DEF and compares its sha256 with that of a clean build of
+# release 1.3 (commit 36c9267, runs 24 and 25). The fault run compares a
+# copy with one coordinate changed.
+RELEASE_13_DEF        := build/bpm/$(FINAL_STAGE).def
+RELEASE_13_DEF_SHA256 := 8839a4ca19ec8d9e67615f2df7537020b790e5e0c9a9a96bbc05ac0f0737941e
+BASE_LAYOUT_DIR       := build/checks/base_layout
+
+compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(RELEASE_13_DEF_SHA256)
+
+.PHONY: check-base-layout check-base-layout-fault
+check-base-layout:
+	@$(MAKE) --no-print-directory OUTLINE=base eco
+	@$(call compare_base_def,$(RELEASE_13_DEF)) \
+	  || (echo "FAIL base layout: $(RELEASE_13_DEF) differs from release 1.3's final DEF"; exit 1)
+	@echo "PASS base layout: $(RELEASE_13_DEF) equals release 1.3's final DEF (sha256 $(RELEASE_13_DEF_SHA256))"
+
+check-base-layout-fault: check-base-layout
+	@mkdir -p $(BASE_LAYOUT_DIR)
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1} {print}' \
+	  $(RELEASE_13_DEF) > $(BASE_LAYOUT_DIR)/fault.def
+	@if cmp -s $(RELEASE_13_DEF) $(BASE_LAYOUT_DIR)/fault.def; then echo "fault: no cell moved"; exit 1; fi
+	@if $(call compare_base_def,$(BASE_LAYOUT_DIR)/fault.def); then \
+	  echo "fault: the layout comparison passed a moved cell"; exit 1; fi
+	@echo "fault: the moved cell was caught"
+
+# ============================================================================
 # Top-level goals
 # ============================================================================
 
@@ -157,4 +187,14 @@ all: eco views check-floorplan
 
 ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
     check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
-    check-grade-sdc check-grade-sdc-fault
+    check-grade-sdc check-grade-sdc-fault ci-square
+
+# The derivative shares the RTL, testbench and constraints, so its benches
+# would repeat the base's: CI judges its configurations on lock and design,
+# and its own placed database by the floorplan check and the early sign-off
+# at both grades, with its pin table against the generator.
+.PHONY: ci-square
+ci-square:
+	$(MAKE) --no-print-directory OUTLINE=square SIGNOFF_SOURCE_CHECKS=lock,design \
+	  SIGNOFF_1228_SOURCE_CHECKS=lock,design signoff-source place early check-floorplan \
+	  check-square-pins check-square-pins-fault

@@ -30,6 +30,7 @@ FLOORPLAN_INPUTS := $(BPM_BUILD)/1_synth.v $(FLOW_COMMON) flow/$(FLOW_BLOCK)/flo
 SCAN_INPUTS      := $(BPM_BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/lib/scan.tcl \
                     flow/stages/3_scan.tcl
 PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl $(call block_files,spares.tcl) \
+                    $(wildcard flow/$(FLOW_BLOCK)/ports.tcl) \
                     flow/stages/4_place.tcl
 CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) $(call block_files,clock.tcl) flow/lib/scan.tcl \
                     flow/stages/5_cts.tcl
@@ -199,7 +200,8 @@ eco: $(BPM_BUILD)/8_eco.odb $(BPM_BUILD)/8_eco.gds
 # The check reads a saved DEF with the views and constraints of the flow.
 # $(call check_floorplan,STAGE,DEF,LOG) runs it once.
 
-check_floorplan = $(FLOW_ENV) CHECK_STAGE=$(1) CHECK_DEF=$(2) $(OPENROAD) -exit -no_splash \
+check_floorplan = $(FLOW_ENV) CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_LOG=$(BPM_LOGS)/4_place.log \
+                  $(OPENROAD) -exit -no_splash \
                   scripts/check_floorplan.tcl > $(3) 2>&1
 
 .PHONY: check-floorplan check-floorplan-fault
@@ -226,3 +228,13 @@ check-floorplan-fault: $(BPM_BUILD)/4_place.odb
 	  && grep -q '^FAIL macro_orientation_' $(BPM_LOGS)/check_fault.log \
 	  || (echo "fault: the check failed otherwise than on the orientation"; exit 1)
 	@echo "fault: the flipped macro was caught"
+	@sed '/Final congestion report/,$$s|^\(Total .*/ *\)0$$|\17|' $(BPM_LOGS)/4_place.log > $(dir $(FAULT_DEF))/4_place_overflow.log
+	@if cmp -s $(BPM_LOGS)/4_place.log $(dir $(FAULT_DEF))/4_place_overflow.log; then \
+	  echo "fault: no overflow was set"; exit 1; fi
+	@if $(FLOW_ENV) CHECK_STAGE=placed CHECK_DEF=$(BPM_BUILD)/4_place.def \
+	  CHECK_LOG=$(dir $(FAULT_DEF))/4_place_overflow.log $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(BPM_LOGS)/check_fault_overflow.log 2>&1; then echo "fault: the check passed an overflow of 7"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(BPM_LOGS)/check_fault_overflow.log)" = 1 \
+	  && grep '^FAIL route_overflow' $(BPM_LOGS)/check_fault_overflow.log \
+	  || (echo "fault: the check failed otherwise than on the overflow"; exit 1)
+	@echo "fault: the overflow was caught"

@@ -204,6 +204,29 @@ LEF_DIR     := $(BPM_BUILD)/checks/lef
 compare_lef = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(3) 2>&1
 
 .PHONY: check-lef check-lef-fault
+ifeq ($(OUTLINE),square)
+# The derivative is a drop-in with the base's pins: its abstract must hold
+# the pins of release 1.3's committed abstract with their directions, uses
+# and layers (scripts/lef_pins.py); only their places differ. The fault run
+# moves one pin of a copy from M5 to M6.
+LEF_BASE := views/bpm.lef
+
+check-lef: $(VIEWS_DIR)/bpm.lef scripts/lef_pins.py
+	@mkdir -p $(LEF_DIR)
+	@python3 scripts/lef_pins.py $(LEF_BASE) > $(LEF_DIR)/base.pins
+	@python3 scripts/lef_pins.py $(VIEWS_DIR)/bpm.lef > $(LEF_DIR)/built.pins
+	@diff $(LEF_DIR)/base.pins $(LEF_DIR)/built.pins > $(LEF_DIR)/diff.log \
+	  || (head -n 20 $(LEF_DIR)/diff.log; echo "FAIL lef: the pins differ from $(LEF_BASE)'s"; exit 1)
+	@echo "PASS lef: $$(wc -l < $(LEF_DIR)/built.pins) pins with the directions, uses and layers of $(LEF_BASE)"
+
+check-lef-fault: check-lef
+	@awk '!done && /^ *LAYER M5 ;/ {sub(/M5/, "M6"); done = 1} {print}' $(VIEWS_DIR)/bpm.lef > $(LEF_DIR)/fault.lef
+	@if cmp -s $(VIEWS_DIR)/bpm.lef $(LEF_DIR)/fault.lef; then echo "fault: no layer changed"; exit 1; fi
+	@python3 scripts/lef_pins.py $(LEF_DIR)/fault.lef > $(LEF_DIR)/fault.pins
+	@if diff -q $(LEF_DIR)/base.pins $(LEF_DIR)/fault.pins > /dev/null; then \
+	  echo "fault: the pin comparison passed a pin on another layer"; exit 1; fi
+	@echo "fault: the pin on another layer was caught"
+else
 check-lef: $(VIEWS_DIR)/bpm.lef
 	@mkdir -p $(LEF_DIR)
 	@git show $(LEF_RELEASE):views/bpm.lef > $(LEF_DIR)/release.lef \
@@ -218,3 +241,4 @@ check-lef-fault: check-lef
 	@if $(call compare_lef,$(LEF_DIR)/release.lef,$(LEF_DIR)/fault.lef,$(LEF_DIR)/fault.log); then \
 	  echo "fault: the LEF comparison passed a moved pin shape"; exit 1; fi
 	@echo "fault: the moved pin shape was caught"
+endif

@@ -58,6 +58,7 @@ switch -- $block_name {
     set target_start_util    ""
     set target_column        ""
     set target_edge_straps   ""
+    set target_port_buffers  0
   }
   bpm_square {
     set target_aspect        1.0
@@ -69,6 +70,7 @@ switch -- $block_name {
     set target_start_util    60.0
     set target_column        15.0
     set target_edge_straps   3.0
+    set target_port_buffers  1
   }
   default {
     puts "FAIL block                   no targets for the block folder flow/$block_name"
@@ -76,6 +78,11 @@ switch -- $block_name {
   }
 }
 set target_channel       20.0
+# After placement the global route leaves no overflow, and the band between
+# the macro rows and the derivative's east column stay within the placer's
+# target density.
+set target_overflow      0
+set target_area_density  60.0
 set target_halo          2.0
 set target_top_layer     M7
 set target_chains        20
@@ -311,27 +318,54 @@ if {$target_column ne ""} {
     [format "%.2f um between the grid field and the weight macros, at least %.2f" $column $target_column]
 }
 
-# Density of the band between the macro rows: standard cells over the rows
-# whose centre lies in it, after placement.
-if {$check_stage eq "placed" && [dict size $grid] == 8} {
-  set band_y0 [lindex [box [dict get $grid 2a]] 3]
-  set band_y1 [lindex [box [dict get $grid 0a]] 1]
-  set band_rows 0.0
+# Density of the band between the macro rows and of the derivative's east
+# column: standard cells over the rows whose centre lies in the area, after
+# placement.
+proc area_density {name x0 y0 x1 y1} {
+  global block cells target_area_density
+  set rows 0.0
   foreach row [$block getRows] {
-    lassign [list [um [[$row getBBox] xMin]] [um [[$row getBBox] yMin]] [um [[$row getBBox] xMax]] [um [[$row getBBox] yMax]]] x0 y0 x1 y1
-    if {($y0 + $y1) / 2.0 > $band_y0 && ($y0 + $y1) / 2.0 < $band_y1} {
-      set band_rows [expr {$band_rows + ($x1 - $x0) * ($y1 - $y0)}]
+    lassign [box $row] u0 v0 u1 v1
+    if {($v0 + $v1) / 2.0 > $y0 && ($v0 + $v1) / 2.0 < $y1} {
+      set rows [expr {$rows + max(0.0, min($u1, $x1) - max($u0, $x0)) * ($v1 - $v0)}]
     }
   }
-  set band_cells 0.0
+  set used 0.0
   foreach inst $cells {
-    lassign [box $inst] x0 y0 x1 y1
-    if {($y0 + $y1) / 2.0 > $band_y0 && ($y0 + $y1) / 2.0 < $band_y1} {
-      set band_cells [expr {$band_cells + ($x1 - $x0) * ($y1 - $y0)}]
+    lassign [box $inst] u0 v0 u1 v1
+    set cx [expr {($u0 + $u1) / 2.0}]
+    set cy [expr {($v0 + $v1) / 2.0}]
+    if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+      set used [expr {$used + ($u1 - $u0) * ($v1 - $v0)}]
     }
   }
-  puts [format "NOTE %-22s %.0f um2 of cells on %.0f um2 of rows between the macro rows, %.1f%%" band_density \
-    $band_cells $band_rows [expr {$band_rows > 0 ? 100.0 * $band_cells / $band_rows : 0.0}]]
+  set density [expr {$rows > 0 ? 100.0 * $used / $rows : 100.0}]
+  verdict density_$name [expr {$rows > 0 && $density <= $target_area_density}] \
+    [format "%.0f um2 of cells on %.0f um2 of rows, %.1f%%, at most %.0f%%" $used $rows $density $target_area_density]
+}
+if {$check_stage eq "placed" && [dict size $grid] == 8} {
+  area_density band $core_x0 [lindex [box [dict get $grid 2a]] 3] $core_x1 [lindex [box [dict get $grid 0a]] 1]
+  if {$target_column ne ""} {
+    area_density east_column [lindex [box [dict get $grid 1b]] 2] $core_y0 [lindex [box [lindex $weights 0]] 0] $core_y1
+  }
+}
+
+# The placement's global route: its overflow after the last round, from the
+# final congestion report of the placement log, and its tightest area.
+if {$check_stage eq "placed"} {
+  set log_file [expr {[info exists ::env(CHECK_LOG)] ? $::env(CHECK_LOG) : ""}]
+  set overflow ""
+  set tightest ""
+  if {$log_file ne "" && [file readable $log_file]} {
+    set handle [open $log_file]
+    set text [read $handle]
+    close $handle
+    set report [string range $text [string last "Final congestion report" $text] end]
+    regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $report -> overflow
+    regexp -line {GRT-9011\] (Tightest area .*)$} $report -> tightest
+  }
+  verdict route_overflow [expr {$overflow ne "" && $overflow <= $target_overflow}] \
+    [expr {$overflow eq "" ? "no final congestion report in '$log_file'" : "placement's global route overflow $overflow, $tightest"}]
 }
 
 # ============================================================================
@@ -359,6 +393,34 @@ foreach inst $cells {
 if {$check_stage eq "placed"} {
   verdict pass_through_stages [expr {$staged > 0 && $misplaced == 0}] \
     "$misplaced of $staged stage cells outside their third of the strip $example"
+}
+
+# The derivative's pass-through port buffers lie in the strip, the input
+# buffers in its north third and the output buffers in its south third
+# (design review F1).
+if {$check_stage eq "placed" && $target_port_buffers} {
+  set buffered 0
+  set astray 0
+  set example ""
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ul_in_* $name] && ![string match ul_out_* $name]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      incr buffered
+      lassign [box $inst] x0 y0 x1 y1
+      set north [string match ul_in_* $name]
+      if {$x1 > $core_x0 + $target_strip + $tolerance
+          || ($north && $y0 < $core_y1 - $third - $tolerance) || (!$north && $y1 > $core_y0 + $third + $tolerance)} {
+        incr astray
+        set example "[$inst getName] of $name at ($x0, $y0)"
+      }
+    }
+  }
+  verdict pass_through_port_buffers [expr {$buffered > 0 && $astray == 0}] \
+    "$astray of $buffered cells on the pass-through ports outside their end of the strip $example"
 }
 
 set root_x [expr {$die_width / 2.0}]

@@ -34,6 +34,11 @@ check_constraints $reports_dir/4_place_constraints.rpt
 # so that the scan ports are buffered too.
 buffer_ports -inputs -outputs
 
+# A block folder may hold its port buffers to places of its own (ports.tcl).
+if {[file exists $block_dir/ports.tcl]} {
+  source $block_dir/ports.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
