@@ -16,7 +16,14 @@ laid out. Rows V1 to V5 are findings of a review of the plan of release 1.3
 (the strobe fault in the RTL and the 1228.8 MHz grade), and rows W1 to W3
 are the cases that a reviewer with no part in that plan worked through it
 before the first routed run at 813.80 ps, on the routed base of release 1.2
-timed at the new periods and on the placed layout of the new plan. Every fix is part of the Broomedge-BPM block
+timed at the new periods and on the placed layout of the new plan. Rows Q1
+to Q5 are findings of a review of the plan of release 1.4 (the square
+derivative), made before the floorplan by a reviewer with no part in the
+plan. Rows F1 to F5 are the cases that a reviewer with no part in the
+derivative's floorplan worked through the specification's derivative
+section and the first placement's reports (run 26); a routed trial of that
+floorplan ran beside the review, and its results were not given to the
+reviewer. Every fix is part of the Broomedge-BPM block
 specification, and each row names the test or run that must show its case.
 The result of each run is recorded with the run.
 
@@ -283,6 +290,81 @@ The result of each run is recorded with the run.
 |     | combiner and 63 on the 1,024-bit word load   |          | tree.                                |                    |
 |     | enable.                                      |          |                                      |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| Q1  | The draft's macro field was wider than the   | high     | Die 241.92 x 239.76 um (58,003 um2), | floorplan check    |
+|     | square core, and its die was off the row     |          | core 237.60 x 235.44 um at 60.2      | and sign-off       |
+|     | grid: 16 + 4 x 33.25 + 2 x 20 + 15 + 33.25 = |          | percent; field 222.25 um leaves a    | ``goals`` on the   |
+|     | 237.25 um against a 236.9 um core before     |          | 15.35 um east column; the floorplan  | derivative         |
+|     | halos; a 241.2 um square is not a multiple   |          | script keeps a fit check on the sum. |                    |
+|     | of the 2.16 um step, and a 241.92 um square  |          |                                      |                    |
+|     | is 58,525 um2, over the 58,200 um2 goal.     |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| Q2  | The draft put the combiner in the column     | medium   | The east column holds the weight     | placement and      |
+|     | where the weight macros' 521 M4 pins each    |          | pins' wires, the weight store's      | global-route       |
+|     | come out west; at 11.1 pins per um they need |          | registers and the macro-input hold   | reports of the     |
+|     | about 18 um of channel, more than the        |          | cells; the combiner lies in the      | first derivative   |
+|     | column.                                      |          | band, and the placed check reports   | layout             |
+|     |                                              |          | the band's density and the global    |                    |
+|     |                                              |          | route's overflow.                    |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| Q3  | CI and the release run doubled with a second | medium   | The bench runs once per grade; CI    | CI time in the     |
+|     | outline: CI took 22.8 minutes against its    |          | judges the derivative's              | README; release    |
+|     | 20-minute aim, and the derivative's benches  |          | configurations on lock and design    | run record         |
+|     | repeat the base's.                           |          | and its own placed database; a       |                    |
+|     |                                              |          | release run signs off one outline    |                    |
+|     |                                              |          | and rebuilds the other for a byte    |                    |
+|     |                                              |          | comparison.                          |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| Q4  | A 16 um strip gave no margin for the         | low      | Every ul pin stays on M5 at 0.096 um | pin table and      |
+|     | pass-through pins: 289 pins on M5 and M7     |          | over about 28 um, past the strip     | routing check of   |
+|     | need 15.85 um, and the straps under the pin  |          | over the west part of L0a and L2a;   | the derivative     |
+|     | row force about 21 pins to jog in the core   |          | the strip's width follows from its   |                    |
+|     | margin.                                      |          | cells.                               |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| Q5  | The draft's grid left out the M7 straps and  | low      | The base's grid with its M7 straps   | sign-off ``ir``    |
+|     | moved the top strap pairs away from the      |          | and via pitches; first pairs 1 um    | and ``drc`` on the |
+|     | edge: without M7 the M6 to M8 stack breaks   |          | inside the west and south core edges | derivative;        |
+|     | the M6 width and V7 enclosure rules; with    |          | and one added pair per layer 1 um    | floorplan check `` |
+|     | the base's offsets the last M6 pair ends 5.3 |          | inside the east and north edges.     | power_edge_straps` |
+|     | to 7.4 um below the core top.                |          |                                      | `                  |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| F1  | The 578 pass-through port buffers sat in the | medium   | The derivative's placement puts each | placed check ``pas |
+|     | first pin channel, 44 um from their pins,    |          | input buffer into the first stage's  | s_through_port_buf |
+|     | since legalization keeps other cells out of  |          | group and each output buffer into    | fers`` (fails on   |
+|     | the strip's stage regions: every bit crossed |          | the third's                          | the first          |
+|     | L0a or L2a twice on M6 (601 to 685 M6 wires  |          | (``flow/bpm_square/ports.tcl``); the | placement);        |
+|     | over L0a), and the placement's tightest      |          | placed check holds them to their end | placement          |
+|     | gcell (122 %) lay on L2a's pin edge in that  |          | of the strip. The base is left as    | congestion         |
+|     | stream. The base has the same detour.        |          | released.                            |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| F2  | Each weight macro's ``wd_in`` and ``rd_out`` | medium   | None before routing, since the       | router's violation |
+|     | groups put 256 pins on every M4 track in     |          | global route ends without overflow;  | count and sign-off |
+|     | 12.24 um (20.9 pins per um, not 11.1), and   |          | if the router leaves violations      | ``drc`` of the     |
+|     | their drivers and read multiplexers line the |          | there, a partial blockage over the   | derivative         |
+|     | east column's east edge: an estimated 11.7 % |          | column's east 4 um or a region for   |                    |
+|     | of the column's gcells lie above 80 %        |          | the multiplexers east of it.         |                    |
+|     | against 1.3 % in the base.                   |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| F3  | The placed report did not give the global    | low      | The placed check gives the           | ``make             |
+|     | route's overflow, and the band's density had |          | placement's final overflow (bar 0,   | check-floorplan``  |
+|     | no bar.                                      |          | with a fault run), its tightest area | and its fault run  |
+|     |                                              |          | and share above 100 %, and the       |                    |
+|     |                                              |          | densities of the band and of the     |                    |
+|     |                                              |          | east column (bar 60 %).              |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| F4  | The budget plans 15 ps of M7 trunk; release  | low      | The specification's derivative       | ``make             |
+|     | 1.3 measured 66.0 ps from pin to test mux    |          | section gives the measured trunk;    | check-clocks`` on  |
+|     | (114.9 um of M7), and the base's trunk is    |          | the derivative's insertion is judged | the derivative     |
+|     | already 118.8 um, so the derivative's does   |          | on its layout.                       |                    |
+|     | not grow (119.88 um).                        |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| F5  | Every core word register lies 0.3 to 13.8 um | low      | The derivative's section says where  | ``make             |
+|     | from its half capture register (layer 1's in |          | the capture and word registers lie;  | hold-classes`` and |
+|     | the band, not in its channel), so the long   |          | the hold classes give the word       | ``check-clocks``   |
+|     | run is on the clk_half path from the macro,  |          | register's hold at FF.               | on the derivative  |
+|     | and hold on the 1,024-bit crossing rests on  |          |                                      |                    |
+|     | clock skew alone (base: +8.7 ps at FF).      |          |                                      |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+
 
 The reviewers also checked and found sound the PRB-to-word mapping with its
 shared word 3m+1, the 6,552 quarter cycles for 3,276 words, the strobe latency
@@ -306,6 +388,26 @@ divider simulations are zero-delay, so they hold for both grades. The
 reviewer also found the ``$stable`` term of ``word_load_phase`` vacuous,
 since the capture toggle changes only on clk_half edges; it is left in the
 RTL, and row W2's assertion carries the proof.
+
+The reviewer of the derivative's plan also checked and found sound the 60
+percent arithmetic from 51.8 percent (33,670 um2 of cells and macros), the
+band growing from 65.3 to 67.4 um, 52 spare modules from the same 8 x 8
+tiles, chain lengths under 1,000 with the same 104 spare flip-flops, a clock
+trunk of about 120 um with 19 ps of clk_core insertion in hand, the grid
+read's longest run of about 175 um as in release 1.3, hold independent of
+the grade, and 293 north pins in 28 um of the 241.92 um edge.
+
+The reviewer of the derivative's floorplan found sound, on the first
+placement: the field's columns at the planned x with 11.35 um of rows
+inside the halos and no cell or row inside a halo; every pin at its table
+position, 14 north and 9 south M5 pins over straps (jogging in the margin),
+``clk_core`` and ``rst_n`` clear of the M7 straps; the band at 43.7 percent
+with no overflow after the global route; the root within 3 um of the core
+centre, the farthest core corner 236.5 um from it against 256.0 um in the
+base, and placement setup at 813.80 ps of +42.5 ps for clk_core (base
+-0.5 ps); room in the east column for the macro-input hold cells; the edge
+strap pairs in place at the channel tops; and 20 chains of 747 to 875
+flip-flops.
 
 Results
 =======

@@ -930,3 +930,175 @@ placement or the floorplan where a wire is too long, in the tree where
 insertion or skew takes the margin, and by repair where a drive is too weak.
 The RTL is changed only for a routed miss that none of these fixes, with its
 report and a row in the design review.
+
+17 Square derivative
+====================
+
+Release 1.4 puts the design of release 1.3 into a square tile, for a chip
+that tiles the 32 slices in a square array. The derivative is a drop-in at
+both speed grades with the same pins, pin order, supply grid and layers. It
+shares the RTL, testbench, constraints and synthesized netlist, and only the
+flow from the floorplan on differs (Broomedge-BPM architecture, section 13).
+The top module is ``bpm`` in both outlines, whose names are listed below.
+
+=======================  ==========================  ===========================
+Item                     Release 1.3 outline         Square derivative
+=======================  ==========================  ===========================
+make variable            ``OUTLINE=base`` (default)  ``OUTLINE=square``
+sign-off at 1105.92 MHz  ``bpm``                     ``bpm_square``
+sign-off at 1228.8 MHz   ``bpm_1228``                ``bpm_square_1228``
+block folder             ``flow/bpm``                ``flow/bpm_square``
+build folder             ``build/bpm``               ``build/bpm_square``
+committed views          ``views/``                  ``views/square/``
+=======================  ==========================  ===========================
+
+Each configuration includes the locked limits file of its own name. The
+limits of the derivative equal those of ``bpm`` and ``bpm_1228`` except the
+outline goal, which holds the die at most 58,200 um2.
+
+17.1 Outline
+------------
+
+The starting utilization is measured by the floorplan check as the cells at
+the floorplan stage plus the macros, over the core:
+
+   utilization = (cell area + macro area) / (core width x core height)
+
+Release 1.3 gives 51.8 percent on its core of 278.64 x 233.28 um, so its
+cells and macros take about 33,670 um2, and 60 percent asks for a core of at
+most about 56,100 um2. The rows and the macros' M4 pins share a step of
+2.16 um, so the core height is a whole number of steps, and the width is
+taken on the same step. The largest core on that step within the area and
+close to square is 237.60 x 235.44 um (110 x 109 steps). The base's core
+margin of 2.16 um then gives the die listed below.
+
+==========================  ================  ================
+Item                        Release 1.3       Square
+==========================  ================  ================
+die (um)                    282.96 x 237.60   241.92 x 239.76
+die area (um2)              67,231            58,003
+core (um)                   278.64 x 233.28   237.60 x 235.44
+starting utilization        51.8 %            60.2 %
+band between macro rows     65.28 um          67.44 um
+==========================  ================  ================
+
+The die is 0.9 percent off square and 13.7 percent smaller than the base,
+all of it in width, and the band is 235.44 - 2 x 84 = 67.44 um high. The
+floorplan check measures 60.2 percent on the derivative's first floorplan
+(run 26).
+
+17.2 Floorplan
+--------------
+
+The data flow runs west to east and the grid rows lie flush with the north
+and south core edges, as in the base. The macro field is 16 + 4 x 33.25 +
+2 x 20 + 33.25 = 222.25 um wide, which leaves an east column of 15.35 um
+between the last grid column and the weight macros, about 11.35 um of rows
+inside the 2 um halos. The floorplan script stops if the field plus the east
+column's minimum does not fit the core. The columns are listed below, x from
+the die's west edge.
+
+====================  ==========  ================  ================================
+Column                Width (um)  x (um)            Content
+====================  ==========  ================  ================================
+pass-through strip    16.00       2.16 to 18.16     three stages, spare flip-flops
+grid column 1         33.25       18.16 to 51.41    L0a, L2a (MY)
+pin channel           20.00       51.41 to 71.41    layers 0 and 2
+grid column 2         33.25       71.41 to 104.66   L0b, L2b (R0)
+grid column 3         33.25       104.66 to 137.91  L1a, L3a (MY)
+pin channel           20.00       137.91 to 157.91  layers 1 and 3
+grid column 4         33.25       157.91 to 191.16  L1b, L3b (R0)
+east column           15.35       191.16 to 206.51  weight pin wires, weight store
+                                                    registers, macro-input hold cells
+weight column         33.25       206.51 to 239.76  weight store 0 and 1 (R0)
+====================  ==========  ================  ================================
+
+The north row (y 153.60 to 237.60 um) holds layers 0 and 1 and the south row
+(y 2.16 to 86.16 um) layers 2 and 3, with the layers back to back. The weight
+macros are flush with the north-east and south-east core corners, so their
+M4 pins face west into the east column. Each pass-through stage takes one
+third of the strip's height (78.48 um), stage 1 at the north.
+
+The combiner lies in the band, because the east column carries the wires of
+the weight macros' pins (row Q2 of the review of the derivative's plan). The
+band and the east column give about 16,500 um2 of rows for about 9,000 um2 of
+cells. The floorplan report must therefore give the band's density and the
+global route's overflow before detailed routing.
+
+The clock root lies at the core centre (x 120.96, y 119.88 um), in the band
+under the ``clk_core`` pin. That pin is on the die's north edge, so the M7
+trunk is 239.76 - 119.88, about 120 um long, 1.08 um longer than the base's
+118.8 um (design review, row F4). Release 1.3 measured 66.0 ps from the pin
+to the test clock mux on that trunk, not the 15 ps that section 12 plans;
+the derivative's insertion is judged on its own layout.
+
+The pass-through port buffers join the strip's end stages: each ``ul_in``
+input buffer is placed in the first stage's group and each ``ul_out`` output
+buffer in the third's (``flow/bpm_square/ports.tcl``), so that no bit runs
+over the first grid column to a buffer in the pin channel and back (design
+review, row F1); the placed check holds them there. The base keeps its
+released placement, where these buffers lie in the first pin channel.
+
+Each core word register of the grid read lies within about 14 um of its half
+capture register, in both outlines, and layer 1's capture registers lie in
+the band rather than in their pin channel, so the long run of the grid read
+is the clk_half path from the macro to the capture register, and hold on the
+1,024-bit crossing rests on the skew between the two registers' clocks
+(design review, row F5).
+
+17.3 Pins and power grid
+------------------------
+
+Every pin keeps its side and its order along that side from the pin table of
+release 1.3, at the positions listed below.
+
+===========  =====  ==============================================================
+Side         Layer  Position
+===========  =====  ==============================================================
+north        M5     ``ul_in`` pins, ``ul_clk`` and ``ul_rst_n`` at the base's x
+                    (2.9 to 32.3 um, 0.096 um pitch), on the new north edge
+north        M7     ``rst_n`` at x 118.928 um, ``clk_core`` at x 120.976 um
+south        M5     ``ul_out`` pins at the base's x
+west, east   M4     the base's y plus 1.056 um, east pins on the new east edge
+===========  =====  ==============================================================
+
+The ``ul`` pins run over the strip and the west part of L0a and L2a (row
+Q4). The west and east pins move up by 11 M4 tracks, the track step nearest
+to half of the 2.16 um of added height, so they stay centred on the band.
+``scripts/square_pins.py`` (``make square-pins``) generates the derivative's
+table, ``flow/bpm_square/pins.csv``, from the base's, and both are committed.
+
+The power grid is that of section 11, with the same layers, widths,
+spacings, pitches and via cut pitches, and M7 straps between M6 and M8. The
+first strap pair of each layer lies 1.0 um inside the west or south core
+edge, and one more pair per layer is added 1.0 um inside the east or north
+core edge. Neither core side is a whole number of pitches plus a pair's width
+(237.60 um is exactly 22 x 10.8 um), so the pitch alone cannot bring a pair
+within 3 um of both edges. With the added pairs every core edge has a strap
+pair of each layer within 3 um, including the top of the pin channels, where
+the worst IR node of release 1.2 lay (row Q5).
+
+17.4 Spare cells, scan chains and flow
+--------------------------------------
+
+The tile rule of section 14 gives 8 x 8 tiles of 29.7 x 29.4 um on the new
+core, so every point of a tile lies within 29.6 um of its centre
+(Manhattan).
+The module count and the worst distance from a register to a module come
+from the first layout, as the placement log and ``make check-spares`` report
+them. The 20 scan chains, one domain each, are ordered again by placement,
+and their lengths are those of the layout.
+
+Both outlines share the RTL, testbench and constraints, so the bench runs
+once per grade (row Q3). CI runs the lock and design checks of the
+derivative's configurations, and the early sign-off at both grades on the
+derivative's own placed database. A release run signs off one outline at
+both grades and rebuilds the other, whose layout is compared byte for byte
+with its last release.
+
+The targets are every locked limit of ``bpm`` and ``bpm_1228`` except the
+outline, which covers the tree targets, the SLVT share, the IR drop and the
+throughput and latency goals. One layout must pass the sign-off at both
+grades, and the base of release 1.3 must still be built byte for byte from
+the same commit. The derivative's measured figures are in the integration
+notes (section 14) and the README, each with the run that made it.
