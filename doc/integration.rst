@@ -773,3 +773,77 @@ A change that takes a spare flip-flop leaves the chains as they are, because
 every spare flip-flop is already stitched in its domain's chain. A change in
 metal needs new Liberty views and a new timing run of the chip, but no new
 base masks.
+
+14 Square derivative (release 1.4)
+==================================
+
+Release 1.4 adds a derivative of the block for a chip that tiles the 32
+slices in a square array: the design of release 1.3 in a square tile of
+241.92 x 239.76 um (58,003 um2) instead of 282.96 x 237.60 um, signed off at
+both speed grades from one layout (``bpm_square`` and ``bpm_square_1228``,
+specification, section 17). The RTL, the synthesized netlist, the
+testbench, the constraints and every port budget are those of release 1.3,
+and the top module stays ``bpm``. ``make OUTLINE=square`` builds it into
+``build/bpm_square/``; its committed views are in ``views/square/``.
+
+14.1 Pins
+---------
+
+Every pin keeps its side, its layer and its order along its side, so a chip
+that abuts the derivative's neighbours by pin order needs no change of net
+order. The positions follow the new edges, as listed below, and the
+derivative's pin order file (``views/square/bpm_pins.csv``) gives every one.
+
++-------+----------------------------+--------+------------------------------------------+
+| Side  | Pins                       | Layer  | Position against release 1.3             |
++=======+============================+========+==========================================+
+| north | ``ul_in_`` group,          | M5     | same x (2.9 to 32.3 um), y on the new    |
+|       | ``ul_clk``, ``ul_rst_n``   |        | north edge (239.72 um)                   |
++-------+----------------------------+--------+------------------------------------------+
+| north | ``rst_n``, ``clk_core``    | M7     | x 118.928 and 120.976 um, over the new   |
+|       |                            |        | die centre                               |
++-------+----------------------------+--------+------------------------------------------+
+| south | ``ul_out_`` group          | M5     | unchanged                                |
++-------+----------------------------+--------+------------------------------------------+
+| west  | ``cp_``, ``up_`` and       | M4     | y plus 1.056 um, centred on the band     |
+|       | ``scan_`` groups           |        |                                          |
++-------+----------------------------+--------+------------------------------------------+
+| east  | ``eg_`` group              | M4     | x on the new east edge (241.878 um), y   |
+|       |                            |        | plus 1.056 um                            |
++-------+----------------------------+--------+------------------------------------------+
+
+The pass-through pins now run past the 16 um strip over the west part of
+the first grid column; the chip sees no difference at its pins.
+
+14.2 What the chip changes
+--------------------------
+
+- The tile and its abstract: ``views/square/bpm.lef`` holds the same pins
+  with the same directions, uses and layers as ``views/bpm.lef``
+  (``make check-lef OUTLINE=square``), at the positions above, and VDD and
+  VSS on the derivative's M9 straps. The supply grid has the base's layers,
+  widths and pitches, with a strap pair of each layer within 3 um of every
+  core edge.
+- The timing views: the derivative is placed and routed anew, so its
+  Liberty views (``views/square/bpm_ss.lib``, ``bpm_ff.lib`` and the
+  ``bpm_1228_`` pair) carry its own port arcs, and the chip's timing must be
+  run with them at the grade it uses.
+- The GDS, the logical and physical netlists and the SPEF are the
+  derivative's own (``make views OUTLINE=square``).
+- The constraints are the base's: ``constraints/bpm_func.sdc``,
+  ``bpm_func_1228.sdc`` and ``bpm_shift.sdc`` serve both outlines
+  unchanged. The stand-alone SDCs that ``make views`` writes resolve the
+  port delays against the layout's own clock latencies, so they are written
+  for each outline from those same files, and ``make check-handoff-sdc
+  OUTLINE=square`` holds them to the sign-off's slack.
+- Scan: 20 chains by clock leaf as in the base, ordered again by placement.
+  The derivative has six clk_core chains of 747 or 748 flip-flops, seven
+  clk_quarter chains of 863 or 864, five clk_half chains of 874 or 875 and
+  two ul_clk chains of 442 and 443 (the floorplan check of the placed
+  layout). The chains hold other flip-flops in another order than release
+  1.3's, so the test patterns must be made again from the derivative's
+  netlist; the scan ports and the shift procedure are unchanged.
+- Nothing changes at the ports' behaviour, clocks, resets, power pins or
+  the metal-only change method of section 13, which applies to the
+  derivative's own spare modules (52 modules of 1,196 cells, the worst
+  register 31.2 um from its module).
