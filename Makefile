@@ -185,16 +185,24 @@ check-base-layout-fault: check-base-layout
 .PHONY: all ci
 all: eco views check-floorplan
 
-ci: signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
-    check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
-    check-grade-sdc check-grade-sdc-fault ci-square
+# CI runs the base's list and the derivative's side by side (make -j 2 ci),
+# each one goal at a time, after the synthesis that both take.
+CI_BASE_GOALS := signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
+                 check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
+                 check-grade-sdc check-grade-sdc-fault
+
+ci: ci-base ci-square
+
+.PHONY: ci-base
+ci-base: $(SYNTH_BUILD)/1_synth.v
+	$(MAKE) -j 1 --no-print-directory OUTLINE=base $(CI_BASE_GOALS)
 
 # The derivative shares the RTL, testbench and constraints, so its benches
 # would repeat the base's: CI judges its configurations on lock and design,
 # and its own placed database by the floorplan check and the early sign-off
 # at both grades, with its pin table against the generator.
 .PHONY: ci-square
-ci-square:
-	$(MAKE) --no-print-directory OUTLINE=square SIGNOFF_SOURCE_CHECKS=lock,design \
+ci-square: $(SYNTH_BUILD)/1_synth.v
+	$(MAKE) -j 1 --no-print-directory OUTLINE=square SIGNOFF_SOURCE_CHECKS=lock,design \
 	  SIGNOFF_1228_SOURCE_CHECKS=lock,design signoff-source place early check-floorplan \
 	  check-square-pins check-square-pins-fault
