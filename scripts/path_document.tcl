@@ -63,12 +63,13 @@ if {[catch {exec git rev-parse --short HEAD} commit] ||
     [catch {exec git status --porcelain --untracked-files=no} changes]} {
   stop "cannot read the git commit: $commit"
 }
-# The table itself and the sign-off record are outputs of the run
+# The path tables of each outline and grade and the sign-off record are
+# outputs of the run, which writes them one after another
 set own [list $document_file runs/signoff.csv]
 set changed {}
 foreach line [split $changes \n] {
   set path [string range $line 3 end]
-  if {$path ne "" && $path ni $own} {
+  if {$path ne "" && $path ni $own && ![regexp {^doc/path_groups[a-z_0-9]*\.rst$} $path]} {
     lappend changed $path
   }
 }
