@@ -419,7 +419,11 @@ of release 1.1, sign-off run 15 (``runs/015``). Both passed the whole
 sign-off. Rows E come from the record run of release 1.2, run 20
 (``runs/020``), which built the base and the change order in a clean clone.
 Rows V and W come from the record run of release 1.3, run 24 (``runs/024``),
-which judged one layout under ``bpm`` and ``bpm_1228`` in a clean clone.
+which judged one layout under ``bpm`` and ``bpm_1228`` in a clean clone;
+rows W1 and W3 are judged again on release 1.3's release run (run 25) by
+the path tables of this tree. Rows Q and F come from the derivative's runs
+26 and 27 and its record run, run 28 (``runs/028``), which judged one
+layout under ``bpm_square`` and ``bpm_square_1228`` in a clean clone.
 
 =====  ==========================================================================
 ID     Result
@@ -525,18 +529,64 @@ V4     Under ``bpm_1228`` the sign-off's ``clocks`` passes 19 of 19 items with
 V5     The faster grade passes, so ``RELEASE_1228=0`` is not used and the
        release run judges both configurations with the release bars. CI runs
        the early sign-off of both; its time is in the README.
-W1     ``doc/path_groups_1228.rst`` gives clk_half to clk_core at +169.3 ps
-       setup at SS over its 1,082 endpoints, and its section 3 lists the 1,024
-       endpoints of the grid read's multicycle apart; clk_core paths are the
-       worst (+83.4 ps). The table does not split the single-cycle paths of a
-       clock pair from those under an exception into rows of their own, as the
-       row's fix asked; this is open.
+W1     ``doc/path_groups_1228.rst`` (release 1.3, run 25's sign-off) gives
+       clk_half to clk_core in two rows: the 58 single-cycle ends at +169.3 ps
+       setup at SS (worst ``grid_capture.capture_toggle`` to ``sweep``) and
+       the grid read's 1,024 ends under the multicycle at +1,364.7 ps; the
+       rows must cover the pair's ends and worst slacks, and
+       ``make path-table-fault`` drops a row and sees it caught. The same
+       split stands in the derivative's tables
+       (``doc/path_groups_square_1228.rst``, run 28): 58 single-cycle ends
+       at +206.8 ps and the grid read at +1,377.3 ps.
 W2     ``make mutant-phase`` catches all three phase faults: guard and tie by
        ``word_load_phase`` (1,063 and 1,230 failures), the inverted
        ``half_phase`` register by ``half_phase_follows_gate`` (101,093
        failures); the unchanged RTL passes with the assertions (run 24).
-W3     The clk_core margin at 813.80 ps stays in the combiner (worst end
-       ``combiner.c_ii_low``, +74.5 ps in the flow, +83.4 ps at sign-off,
-       run 22). The spread by module was recorded only as the worst end of
-       each clock in the flow's log, not by module; this is open.
+W3     Section 4 of each path table gives the clk_core margin by module. At
+       1228.8 MHz on release 1.3 the combiner holds the worst end (+83.4 ps)
+       and 31 of the 32 ends under 100 ps (``resets`` the other), and no end
+       lies under 50 ps. In the derivative (run 28) the combiner holds the
+       worst end (+42.6 ps), 4 ends under 50 ps and 179 under 100 ps, all of
+       its 2,588; no other module has an end under 100 ps.
+       The combiner's launch leaves and the enable's fanout were not changed.
+Q1     The floorplan check gives a die of 241.92 x 239.76 um (1.009:1,
+       58,003 um2, within 58,200 um2), 60.2 percent starting utilization, a
+       222.25 um field and a 15.35 um east column (run 26); sign-off
+       ``goals`` passes under ``bpm_square`` (run 28).
+Q2     The placed check gives the band at 43.7 percent and the east column at
+       28.6 percent of their rows, and no overflow after the placement's
+       global route (runs 26 and 27). The combiner lies in the band.
+Q3     CI runs the bench once per grade and the derivative's lock and design
+       checks, placement, floorplan check and early sign-off at both grades
+       beside the base's list; its time is in the README. Run 28 signed off
+       one outline at both grades and rebuilt the base byte for byte.
+Q4     Every pass-through pin is on M5 at its release-1.0 x (placed check
+       ``pins_pass_through_m5`` and ``pins_base_order``); sign-off
+       ``routing`` and ``drc`` pass (run 28).
+Q5     The placed check finds a strap pair of each layer from M5 to M9
+       within 3 um of every core edge, the farthest 1.80 um (M8 north); the
+       grid with the base's M7 straps and cut pitches passes sign-off
+       ``grid`` and ``drc``, and ``ir`` gives 1.19 percent at 1105.92 MHz
+       against 1.36 percent for release 1.3 (run 28).
+F1     The port buffers lie in the strip's end stages (placed check
+       ``pass_through_port_buffers``: 0 of 578 astray in run 27, 578 of 578
+       on run 26's placement); the share of the die above 100 percent in the
+       placement's global route fell from 5.7 to 2.9 percent. The tree stage
+       pads 634 more hold buffers before the pass-through registers, which
+       lost the detour's delay (run 27).
+F2     The router leaves no violation and sign-off ``drc`` passes on the
+       derivative (runs 27 and 28), so no blockage was added in the east
+       column.
+F3     ``make check-floorplan`` gives the placement's overflow (0), tightest
+       area and share above 100 percent and the band's and east column's
+       densities with their bars; its fault run with an overflow of 7 is
+       caught.
+F4     ``make check-clocks`` on the derivative: the trunk holds 115.7 um of
+       M7 (99.6 percent of 116.2 um), 70.1 ps from the pin to the test clock
+       mux, 21.7 percent of clk_core's 323.3 ps insertion at SS (run 28).
+F5     The derivative's grid read under the multicycle holds +13.6 ps at
+       FF (``doc/path_groups_square_1228.rst``; release 1.3: +8.7 ps), and
+       ``make hold-classes`` does not list the word register among the 20
+       worst FF ends, which are SRAM inputs and scan ends at +4.4 ps; the
+       crossing skew from clk_core to clk_half is 24.7 ps at SS (run 28).
 =====  ==========================================================================

@@ -847,3 +847,32 @@ the first grid column; the chip sees no difference at its pins.
   the metal-only change method of section 13, which applies to the
   derivative's own spare modules (52 modules of 1,196 cells, the worst
   register 31.2 um from its module).
+
+14.3 Measured figures
+---------------------
+
+The derivative's figures come from its record run, run 28 (``runs/028``),
+which judged its one layout under both configurations on a clean clone;
+release 1.3's are those of section 9 (run 24).
+
+=======================================  ==================  ==================  ==================
+Figure                                   Release 1.3         Square, 1105.92     Square, 1228.8
+                                                             MHz                 MHz
+=======================================  ==================  ==================  ==================
+die                                      282.96 x 237.60 um  241.92 x 239.76 um  same layout
+worst setup slack, both modes, SS        +173.8 / +83.4 ps   +133.0 ps           +42.6 ps
+worst hold slack, both modes, SS and FF  +4.0 ps             +4.4 ps             +4.4 ps
+insertion at SS, clk_core / ul_clk       331.2 / 263.3 ps    323.3 / 242.6 ps    same layout
+insertion at SS, clk_half / clk_quarter  336.9 / 338.0 ps    331.3 / 326.2 ps    same layout
+skew within clk_half, SS                 53.7 ps             62.1 ps             same layout
+skew at crossing registers, clk_core to  19.8 / 20.6 ps      24.7 / 19.3 ps      same layout
+clk_half / clk_quarter, SS
+power on the workload                    68.4 / 75.7 mW      68.7 mW             75.9 mW
+static IR drop, worse rail               1.36 / 1.51 %       1.19 %              1.33 %
+placed instances without taps or fill    61,423              62,195              same layout
+scan chains                              20 of 442 to 873    20 of 442 to 875    same layout
+=======================================  ==================  ==================  ==================
+
+Release 1.3's slack, power and IR figures are given for 1105.92 / 1228.8
+MHz. Setup is 40.8 ps lower in the derivative, with the combiner in a band
+41 um narrower (``runs/028``, section 2).
