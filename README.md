@@ -10,75 +10,102 @@ from release 1.3 at 1228.8 MHz as well, with ten SRAM
 macros. The specification is `doc/specification.rst`, and the ports and
 every outcome at them are in `doc/interface.rst`.
 
-![Routed layout, 282.96 x 237.60 um](doc/images/bpm_layout.png)
+| Release 1.3, 282.96 x 237.60 um | Square derivative, 241.92 x 239.76 um |
+|---|---|
+| ![Routed layout of release 1.3](doc/images/bpm_layout.png) | ![Routed layout of the square derivative](doc/images/bpm_square_layout.png) |
 
 ## Targets and results
 
-This tree is release 1.3, commit 36c9267, signed off at both grades.
-Release 1.3 takes the strobe fault of release 1.2's metal-only change order
-into the RTL (specification, section 15) and signs off one layout at two
-speed grades: 1105.92 MHz under `signoff/bpm.toml` and 1228.8 MHz under
-`signoff/bpm_1228.toml` (specification, section 16). The die, pins, pin
-order, macros and supply grid are those of release 1.2, and the LEF equals
-release 1.2's but for its generated first line.
+This tree holds release 1.3 (commit 36c9267, signed off at both grades) and
+the square derivative of release 1.4, the same design in a 241.92 x 239.76
+um tile for a chip that tiles the slices in a square array (specification,
+section 17). The make variable `OUTLINE` selects the layout of every goal
+from the floorplan on: `OUTLINE=base` (the default) builds release 1.3's
+outline with `flow/bpm/` into `build/bpm/`, judged by `signoff/bpm.toml`
+and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the derivative with
+`flow/bpm_square/` into `build/bpm_square/`, judged by
+`signoff/bpm_square.toml` and `signoff/bpm_square_1228.toml`. Both take the
+same RTL, synthesized netlist, constraints and testbench, and the same pins
+on the same sides in the same order.
 
-The record run (run 24, `make signoff RECORD=1` on a clean clone of
-a56fa1e) renewed the record of both configurations, whose views, path
-tables and pictures 51569e8 commits. The release run (run 25,
-`make signoff RELEASE=1` on a clean clone of 36c9267 with `build/` empty)
-gave SIGNOFF PASS for `bpm` and `bpm_1228` under the release bars, with
-run 24's layout byte for byte, every figure equal to run 24's, and every own check passing at both grades.
-Later commits change only `runs/` and this README. Release 1.3 is rebuilt
-with `git clone`, `git checkout 36c9267` and `make signoff RELEASE=1`.
+The derivative's record run (run 28, `make signoff OUTLINE=square RECORD=1`
+on a clean clone of 8c24f28) gave SIGNOFF PASS for `bpm_square` and
+`bpm_square_1228`, renewed their record, and passed every own check at both
+grades, the rebuild of release 1.3's final DEF byte for byte included. The
+release run of release 1.4 (`make signoff OUTLINE=square RELEASE=1` on a
+clean clone of a release commit) has not been run, so release 1.4 is not
+declared: the derivative is signed off in run 28, not released.
 
-Earlier releases are rebuilt with `git clone`, `git checkout COMMIT` and
-`make signoff RELEASE=1` in that clone, with `build/` empty: release 1.2 is
-commit d3fc3a8 (runs 20 and 21; its change-order stage, patch and
-configuration live only there), release 1.1 is commit e04dbc7 (runs 15 and
-16) and release 1.0 is commit babde37 (runs 12 and 13).
+Release 1.3 is rebuilt with `git clone`, `git checkout 36c9267` and
+`make signoff RELEASE=1`; on this main, `make signoff` (or `make eco`)
+builds the same layout, and `make check-base-layout` compares its final DEF
+with release 1.3's (sha256 8839a4ca...). Earlier releases are rebuilt with
+`git clone`, `git checkout COMMIT` and `make signoff RELEASE=1` in that
+clone, with `build/` empty: release 1.2 is commit d3fc3a8 (runs 20 and 21;
+its change-order stage, patch and configuration live only there), release
+1.1 is commit e04dbc7 (runs 15 and 16) and release 1.0 is commit babde37
+(runs 12 and 13).
 
-Every figure of release 1.3 below comes from run 24 (run 25 gave the same),
-and those of release
-1.2 from run 20. One layout serves both grades, so the layout and clock
-figures are the same in both columns of release 1.3.
+Every figure of release 1.3 below comes from its record run, run 24 (its
+release run 25 gave the same), and every figure of the derivative from run
+28. One layout serves both grades in each outline, so the layout and clock
+figures are the same in both columns of an outline.
 
-| Target | Limit | Release 1.2 (run 20) | Release 1.3, 1105.92 MHz (run 24) | Release 1.3, 1228.8 MHz (run 24) | Measured by |
-|---|---|---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +105.4 ps | +173.8 ps | +83.4 ps | sign-off `slack` |
-| hold, both modes, SS and FF | >= 0 | +7.9 ps | +4.0 ps | +4.0 ps | sign-off `slack` |
-| clock skew in each domain (SS) | <= 80 ps | 57.9 ps (clk_half) | 53.7 ps (clk_half) | 53.7 ps (clk_half) | `check-clocks` |
-| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 26.6 ps | 20.6 ps | 20.6 ps | `check-clocks` |
-| insertion clk_core / ul_clk (SS) | <= 350 ps | 339.9 / 279.8 ps | 331.2 / 263.3 ps | 331.2 / 263.3 ps | `check-clocks` |
-| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 339.2 / 343.1 ps | 336.9 / 338.0 ps | 336.9 / 338.0 ps | `check-clocks` |
-| clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | 99.9% of 115.0 um | 99.9% of 115.0 um | `check-clocks` |
-| SLVT share of instances | <= 35% | 6.5% | 5.7% | 5.7% | `check-slvt` |
-| static IR drop per rail | <= 3% | 1.51% | 1.36% | 1.51% | sign-off `ir` |
-| strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | bench `workload` |
-| symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | bench `workload` |
-| back-to-back workload symbols | >= 3 | 5 | 5 | 5 | bench `workload` |
-| DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | sign-off `drc` |
-| LVS, routing | clean | clean | clean | clean | sign-off `lvs`, `routing` |
-| synthesized cells | <= 1.5 x 104,000 | 51,136 | 51,266 | 51,266 | sign-off `size` |
-| die area | <= 67,232 um2 | 67,231 um2 | 67,231 um2 | 67,231 um2 | sign-off `goals` |
-| starting utilization of the held outline | 53% planned | 51.7% | 51.8% | 51.8% | `check-floorplan` |
-| placed instances without taps or fill | | 64,345 | 61,423 | 61,423 | `make breakdown` |
-| of which spare cells | | 1,196 | 1,196 | 1,196 | `make breakdown` |
-| hold buffers | | 6,157 | 3,795 | 3,795 | `make breakdown` |
-| cell area | | 10,711 um2 | 10,525 um2 | 10,525 um2 | sign-off `goals` |
-| workload power (macros 49.7 mW) | | 68.5 mW | 68.4 mW | 75.7 mW | sign-off `power` |
-| leakage, all cells / standard cells | | 1.460 / 0.171 mW | 1.447 / 0.158 mW | 1.447 / 0.158 mW | sign-off `power` |
+| Target | Limit | Release 1.3, 1105.92 MHz (run 24) | Release 1.3, 1228.8 MHz (run 24) | Square, 1105.92 MHz (run 28) | Square, 1228.8 MHz (run 28) | Measured by |
+|---|---|---|---|---|---|---|
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +173.8 ps | +83.4 ps | +133.0 ps | +42.6 ps | sign-off `slack` |
+| hold, both modes, SS and FF | >= 0 | +4.0 ps | +4.0 ps | +4.4 ps | +4.4 ps | sign-off `slack` |
+| clock skew in each domain (SS) | <= 80 ps | 53.7 ps (clk_half) | same layout | 62.1 ps (clk_half) | same layout | `check-clocks` |
+| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 20.6 ps | same layout | 24.7 ps | same layout | `check-clocks` |
+| insertion clk_core / ul_clk (SS) | <= 350 ps | 331.2 / 263.3 ps | same layout | 323.3 / 242.6 ps | same layout | `check-clocks` |
+| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 336.9 / 338.0 ps | same layout | 331.3 / 326.2 ps | same layout | `check-clocks` |
+| clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | same layout | 99.6% of 116.2 um | same layout | `check-clocks` |
+| SLVT share of instances | <= 35% | 5.7% | same layout | 6.7% | same layout | `check-slvt` |
+| static IR drop per rail | <= 3% | 1.36% | 1.51% | 1.19% | 1.33% | sign-off `ir` |
+| strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | 8 | bench `workload` |
+| symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | 6,551 | bench `workload` |
+| back-to-back workload symbols | >= 3 | 5 | 5 | 5 | 5 | bench `workload` |
+| DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
+| LVS, routing | clean | clean | clean | clean | clean | sign-off `lvs`, `routing` |
+| synthesized cells | <= 1.5 x 104,000 | 51,266 | 51,266 | 51,266 | 51,266 | sign-off `size` |
+| die area | <= 67,232 um2 (base), <= 58,200 um2 (square) | 67,231 um2 | 67,231 um2 | 58,003 um2 | 58,003 um2 | sign-off `goals` |
+| starting utilization of the held outline | 53% planned (base), >= 60% (square) | 51.8% | 51.8% | 60.2% | 60.2% | `check-floorplan` |
+| placed instances without taps or fill | | 61,423 | same layout | 62,195 | same layout | sign-off `placement` |
+| of which spare cells | | 1,196 | same layout | 1,196 | same layout | `check-spares` |
+| hold buffers | | 3,795 | same layout | 4,297 | same layout | `make breakdown` |
+| of which before the core word register | | 1,316 | same layout | 1,234 | same layout | `make breakdown` |
+| cell area | | 10,525 um2 | same layout | 10,565 um2 | same layout | sign-off `goals` |
+| routed wire length | | 867,856 um | same layout | 828,962 um | same layout | sign-off `routing` |
+| workload power (macros 49.7 mW) | | 68.4 mW | 75.7 mW | 68.7 mW | 75.9 mW | sign-off `power` |
+| leakage, all cells | | 1.447 mW | 1.447 mW | 1.460 mW | 1.460 mW | sign-off `power` |
+| scan chains | <= 1,000 flip-flops | 20 of 442 to 873 | same layout | 20 of 442 to 875 | same layout | `check-floorplan` |
 
-The outline was fixed at RTL freeze from the netlist of that time, at 53
-percent starting utilization (specification, section 13), and is held so
-that the die, the pins and the chip's floorplan stay put.
+The base's outline was fixed at RTL freeze from the netlist of that time, at
+53 percent starting utilization, and is held so that the die, the pins and
+the chip's floorplan stay put. The derivative's outline derives from the
+same netlist at 60 percent (specification, section 17).
 
-At 1105.92 MHz two figures are worse than in release 1.2 (`runs/024`,
-section 2). Hold slack is +4.0 against +7.9 ps, because the routed hold
-repair now pads only the ends under its 10 ps margin instead of keeping slack
-in hand at every end (run 23): the layout holds 2,362 fewer hold buffers,
-1,316 of them before the core word register against 3,293. Crossing skew
-from clk_core to clk_half is 19.8 against 15.7 ps, within its 80 ps target,
-from a tree built again for the new netlist; its cause was not analysed.
+Figures of the derivative that are worse than release 1.3's, and why
+(`runs/028`):
+
+- Setup is 40.8 ps less at both grades (+133.0 and +42.6 ps). The worst
+  ends stay in the combiner, which now lies in a band 41 um narrower, with
+  the band's rows 43.7 percent full against 40.8 percent.
+- Skew within clk_half is 62.1 against 53.7 ps, and crossing skew from
+  clk_core to clk_half 24.7 against 19.8 ps, both within 80 ps: the
+  earliest clk_half registers arrive at 269.2 ps against
+  283.3 ps in the base while the latest stay near 331 ps; the cause in the
+  tree was not analysed.
+- Hold buffers are 4,297 against 3,795: the pass-through port buffers sit
+  beside their stage registers in the strip (design review F1), so the
+  `ul_in_data` ports lost the delay of the old detour and take 1,086 (137);
+  the weight cache takes 432 (53), cause not analysed. Those before the core
+  word register fell from 1,316 to 1,234.
+- SLVT share 6.7 against 5.7 percent, from repair of the combiner's paths in
+  the narrower band.
+- Placed instances, cell area and leakage are 0.4 to 1.3 percent higher,
+  from those hold buffers and the combiner's repair.
+
 The SRAM views are typical only, so paths through the macros, their power
 and the IR drop are estimates.
 
@@ -106,6 +133,20 @@ gate's enable and a third phase mutant; the first routed layout at
 the record run of both configurations (run 24) and the release run
 (run 25).
 
+Done for release 1.4 so far: the derivative's locked limits and its two
+configurations; the block folder `flow/bpm_square/` selected by
+`OUTLINE=square`, with its floorplan (fit check on the macro field, edge
+straps), its pin table generated from the base's (`make square-pins`,
+`make check-square-pins`) and its port buffers in the strip; the
+specification's section 17; the design review of the plan (rows Q1 to Q5)
+and of the floorplan on its first placement (rows F1 to F5); the floorplan
+check with the derivative's targets, the placement's overflow and the
+densities; the path table's split rows and clk_core margin by module (rows
+W1 and W3) on both outlines; the derivative's abstract held to release
+1.3's pins (`make check-lef OUTLINE=square`); `make check-base-layout`;
+CI for both outlines; the integration notes' section 14; runs 26 and 27 and
+the record run (run 28).
+
 Open, and listed in the documents:
 
 - The word register's clock at FF arrives about 30 ps after the half
@@ -121,13 +162,23 @@ Open, and listed in the documents:
 - ul_clk insertion (263.3 ps) stays above release 1.1's 238.3 ps because
   the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
   section 4); moving them would gate a change order's flip-flop.
-- The path table does not give the single-cycle paths of a clock pair apart
-  from those under an exception, as design review row W1 asked, and the
-  spread of the clk_core margin by module (row W3) was not recorded.
+- Release 1.4 is not released: its release run (`make signoff OUTLINE=square
+  RELEASE=1` on a clean clone of the release commit, with `build/` empty)
+  has not been run.
+- The derivative's weight cache takes 432 hold buffers against 53 in
+  release 1.3, and its skew within clk_half rose from 53.7 to 62.1 ps; the
+  causes were not analysed (`runs/028`, section 2).
+- The derivative's east column carries each weight macro's pin groups at
+  one pin per M4 track (design review F2); the router leaves no violation,
+  and no blockage was added.
+- The combiner's launch leaves and the word-load enable's fanout were not
+  changed (design review W3); the path tables give the margin by module.
 - 10,433 inverters after a flip-flop output were not recovered
   (`runs/014`, section 2.5).
 - The weight-store SRAM clocks lead their registers by less than the planned
-  40 ps in release 1.2 (`make macro-clocks`, run 20); not measured again.
+  40 ps: 34.4 and 23.5 ps in release 1.2 (run 20), not measured on release
+  1.3, and 13.1 and 23.8 ps in the derivative, whose grid bank 1b's clock
+  trails its registers by 17.2 ps (`make macro-clocks`, run 28).
 - A spare flip-flop may only be taken in its own clock domain, because a
   flip-flop moved to another domain's clock would break shift hold in its
   chain (design review, row E2).
@@ -146,30 +197,43 @@ No item is pending, so there is no `signoff/pending`.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` runs on a clean checkout. It
-runs the sign-off command on the sources of both configurations (lock,
-design, bench, coverage and mutants for `bpm`; lock, design and bench, the
-workload at 813.80 ps included, for `bpm_1228`), the mutant check of the
-word-load phase assertions, the bench from random start states with its
-fault test, synthesis, floorplan, scan and placement, the equivalence of the
-placed netlist with the RTL, the early sign-off of both configurations on
-the placed design, the floorplan check, the check of the clock gates' test
-enables, the grade SDC check and the fault tests of these checks and of the
-equivalence check. `.ci/run` with its default threads (8 flow threads, 8 sign-off cores) on a
-clean checkout of 36c9267, with an empty HOME, took 22.8 minutes (1,365 s)
-while the release run's own checks ran beside it; later commits change only
-`runs/` and this README. That is over the 20-minute aim: the two bench
-checks of the sign-off command take most of it.
+The test command is `make -j 2 ci`, which `.ci/run` runs on a clean
+checkout with `--output-sync=recurse`. After synthesis it runs two lists side
+by side, each one goal at a time. For the base outline (`ci-base`): the
+sign-off command on the sources of both configurations (lock, design, bench,
+coverage and mutants for `bpm`; lock, design and bench, the workload at
+813.80 ps included, for `bpm_1228`), the mutant check of the word-load phase
+assertions, the bench from random start states with its fault test,
+floorplan, scan and placement, the equivalence of the placed netlist with
+the RTL, the early sign-off of both configurations on the placed design, the
+floorplan check, the check of the clock gates' test enables, the grade SDC
+check and the fault tests of these checks and of the equivalence check. For
+the derivative (`ci-square`), whose benches would repeat the base's: lock
+and design of `bpm_square` and `bpm_square_1228`, its own floorplan, scan
+and placement, its floorplan check, the early sign-off of both
+configurations on its placed design, and its pin table against the
+generator with a fault test. So the bench runs once per grade. `.ci/run` with its default threads (8
+flow threads, 8 sign-off cores) on a clean checkout of 2b139ae, with an
+empty HOME, took 23.5 minutes (1,413 s), while a path-table session of 3
+threads ran beside it for its first 16 minutes; later commits change only
+documents. That is within the 30-minute budget and over the 20-minute aim:
+the base's list takes all of it, and the derivative's list (8.3 minutes
+alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
+sources, the placed database, its equivalence and its early sign-off; for
+the derivative, its configurations on lock and design and its own placed
+database by the floorplan check and the early sign-off at both grades.
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI run above |
+| `make -j 2 ci` | the CI run above |
+| `OUTLINE=square` | any goal below for the square derivative: `flow/bpm_square/`, `build/bpm_square/`, `signoff/bpm_square*.toml`, `views/square/`, `doc/path_groups_square*.rst` |
 | `make place` | synthesis to placement, databases in `build/bpm/` |
 | `make eco` | the whole flow to the final layout and GDS |
 | `make views`, `make release-views` | GDS, LEF, Liberty and stand-alone SDCs of both grades, netlists, SPEF and pin order in `build/bpm/views/`, and the copy of the committed ones into `views/` |
 | `make pictures` | review pictures of the final layout in `build/bpm/pictures/` |
 | `make breakdown` | instances by stage and class, hold chains and power by group in `build/bpm/reports/breakdown.txt` (after a sign-off run) |
-| `make signoff` | the layout and its views, the whole sign-off of `bpm` and of `bpm_1228`, then `make checks`, `make grade-checks GRADE=_1228`, `make mutant-phase` and `make bench-random`; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, and `RELEASE_1228=0` leaves them off the faster grade |
+| `make signoff` | the layout and its views, the whole sign-off of `bpm` and of `bpm_1228`, then `make checks`, `make grade-checks GRADE=_1228`, `make mutant-phase` and `make bench-random`; with `OUTLINE=square` the same for `bpm_square` and `bpm_square_1228`, and `make check-base-layout` as well; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, and `RELEASE_1228=0` leaves them off the faster grade |
+| `make check-base-layout` | the base outline's final DEF against release 1.3's sha256 |
 | `make bench` | the testbench in Verilator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
@@ -191,11 +255,11 @@ the pictures, KLayout merges the GDS and Verilator runs the testbench.
 | `model/` | reference model package and the Murphi models |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the mode `func` at each grade and `shift`, and the flow's SDC |
-| `flow/` | floorplan, scan, spare cells, placement, clock tree, routing, ECO and view scripts |
+| `flow/` | block folders `bpm/` (release 1.3's outline) and `bpm_square/` (the derivative), and the shared scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks |
 | `tests/` | testbenches and inputs of the own checks |
-| `signoff/` | sign-off configurations and locked limits of both grades |
+| `signoff/` | sign-off configurations and locked limits of both grades and both outlines |
 | `tools/` | tool-specific scripts and make rules |
 | `doc/` | specification, interface, design review, integration notes, path groups, divider simulations |
-| `views/` | committed hand-off views (generated by `make release-views`) |
+| `views/` | committed hand-off views (generated by `make release-views`); the derivative's in `views/square/` |
 | `runs/` | table and records of the runs that decided something |
