@@ -75,8 +75,14 @@ What got worse, and why:
 - Hold buffers, 502 more: the pass-through port buffers now sit beside their
   stage registers in the strip (design review F1), so the ``ul_in_data``
   ports lost the delay of the old detour and 1,086 buffers (137 in release
-  1.3) pad them; the weight cache takes 432 (53), a rise whose cause was not
-  analysed. Those before the core word register fell from 1,316 to 1,234.
+  1.3) pad them; the weight cache takes 432 (53). A timing session at FF on
+  this run's layout and parasitics shows the cause of the latter: each
+  ``weight_cache.current_vector`` register hangs behind an inferred clock
+  gate (``clockgate$_235``, 17.7 ps, and its buffer, 13.7 ps) while the
+  ``next_vector`` register that feeds it sits on an ungated leaf, so the
+  capture clock arrives at 200.0 ps against the launch's 162.8 ps; the tree
+  builder balances gated branches coarsely. The same pair in release 1.3 was
+  not timed, so why its skew was smaller there is not known. Those before the core word register fell from 1,316 to 1,234.
 - Skew within clk_half (62.1 against 53.7 ps) and crossing skew from
   clk_core to clk_half (24.7 against 19.8 ps), both within 80 ps: the
   earliest clk_half registers arrive at 269.2 ps against 283.3 ps in the

@@ -99,8 +99,11 @@ Figures of the derivative that are worse than release 1.3's, and why
 - Hold buffers are 4,297 against 3,795: the pass-through port buffers sit
   beside their stage registers in the strip (design review F1), so the
   `ul_in_data` ports lost the delay of the old detour and take 1,086 (137);
-  the weight cache takes 432 (53), cause not analysed. Those before the core
-  word register fell from 1,316 to 1,234.
+  the weight cache takes 432 (53), because its `current_vector` registers
+  sit behind an inferred clock gate whose branch the tree builder left 37 ps
+  later at FF than the ungated `next_vector` leaves that feed them
+  (`runs/028`, section 2). Those before the core word register fell from
+  1,316 to 1,234.
 - SLVT share 6.7 against 5.7 percent, from repair of the combiner's paths in
   the narrower band.
 - Placed instances, cell area and leakage are 0.4 to 1.3 percent higher,
@@ -166,8 +169,9 @@ Open, and listed in the documents:
   RELEASE=1` on a clean clone of the release commit, with `build/` empty)
   has not been run.
 - The derivative's weight cache takes 432 hold buffers against 53 in
-  release 1.3, and its skew within clk_half rose from 53.7 to 62.1 ps; the
-  causes were not analysed (`runs/028`, section 2).
+  release 1.3, from a gated branch 37 ps late at FF that was not
+  rebalanced; its skew within clk_half rose from 53.7 to 62.1 ps, cause not
+  analysed (`runs/028`, section 2).
 - The derivative's east column carries each weight macro's pin groups at
   one pin per M4 track (design review F2); the router leaves no violation,
   and no blockage was added.
