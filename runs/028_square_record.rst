@@ -87,7 +87,7 @@ What got worse, and why:
   clk_core to clk_half (24.7 against 19.8 ps), both within 80 ps: the
   earliest clk_half registers arrive at 269.2 ps against 283.3 ps in the
   base while the latest stay near 331 ps; the cause in the tree was not
-  analysed.
+  analysed in this run (run 30 traced it afterwards).
 - Placed instances, cell area and leakage are 0.4 to 1.3 percent higher
   and the SLVT share 1.0 point higher, from the repair of the combiner's
   paths and the hold buffers.

@@ -391,6 +391,32 @@ check-trunk-fault: scripts/check_clocks.tcl scripts/timing_setup.tcl $(CLOCKS_DE
 	@rm -f $(TRUNK_FAULT_DEF)
 	@echo "fault: the trunk on M5 was caught"
 
+# Where a clock's skew comes from: arrivals by module, registers apart from
+# macros, and the clock paths of the earliest and latest pins (a report, not
+# part of the own checks). CLOCK_SINKS names the clocks, CLOCK_CROSSING the
+# launch and capture clock of the crossing whose worst register pair it shows.
+CLOCK_SINKS ?= clk_half
+CLOCK_CROSSING ?= clk_core clk_half
+
+.PHONY: clock-sinks
+clock-sinks: scripts/clock_sinks.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@$(call layout_check,scripts/clock_sinks.tcl,$(CHECK_DIR)/clock_sinks_slow.log, \
+	  $(CLOCK_SETTINGS) CHECK_SCENE=slow CHECK_CLOCK_NAMES="$(CLOCK_SINKS)" CHECK_CROSSING="$(CLOCK_CROSSING)"); \
+	  status=$$?; grep -h '^clock_sinks: \|^FAIL' $(CHECK_DIR)/clock_sinks_slow.log; \
+	  grep -q '^DONE clock_sinks' $(CHECK_DIR)/clock_sinks_slow.log && test $$status -eq 0
+
+# With ideal clocks the report has no propagated arrival to read and must
+# stop with a failure rather than give empty figures.
+.PHONY: clock-sinks-fault
+clock-sinks-fault: scripts/clock_sinks.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@if $(call layout_check,scripts/clock_sinks.tcl,$(CHECK_DIR)/clock_sinks_fault.log, \
+	  $(CLOCK_SETTINGS) CHECK_CLOCKS=ideal CHECK_SCENE=slow CHECK_CLOCK_NAMES="$(CLOCK_SINKS)" \
+	  CHECK_CROSSING="$(CLOCK_CROSSING)"); then \
+	  echo "fault: the clock-sink report ran on ideal clocks"; exit 1; fi
+	@grep -m 1 '^FAIL clock_sinks .*propagated arrival' $(CHECK_DIR)/clock_sinks_fault.log \
+	  || (echo "fault: the clock-sink report failed otherwise"; tail -n 5 $(CHECK_DIR)/clock_sinks_fault.log; exit 1)
+	@echo "fault: ideal clocks were refused by the clock-sink report"
+
 # ============================================================================
 # Macro clock lead
 # ============================================================================

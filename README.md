@@ -91,11 +91,17 @@ Figures of the derivative that are worse than release 1.3's, and why
 - Setup is 40.8 ps less at both grades (+133.0 and +42.6 ps). The worst
   ends stay in the combiner, which now lies in a band 41 um narrower, with
   the band's rows 43.7 percent full against 40.8 percent.
-- Skew within clk_half is 62.1 against 53.7 ps, and crossing skew from
-  clk_core to clk_half 24.7 against 19.8 ps, both within 80 ps: the
-  earliest clk_half registers arrive at 269.2 ps against
-  283.3 ps in the base while the latest stay near 331 ps; the cause in the
-  tree was not analysed.
+- Skew within clk_half is 62.1 against 53.7 ps, within 80 ps: it lies
+  between the grid SRAMs' clock pins, which the clock stage leads about
+  40 ps ahead of their write registers, and the latest registers. Layer 2's
+  SRAMs came nearer that lead (41.3 against 36.1 ps) and arrive at 269.2
+  against 283.3 ps; the registers alone spread 23.2 against 21.3 ps
+  (`runs/030`).
+- Crossing skew from clk_core to clk_half is 24.7 against 19.8 ps, within
+  80 ps: its worst pair is a gated clk_half capture register launching into
+  the core word register, and the clk_core tree is about 7.5 ps shorter in
+  the smaller die while the gated clk_half branches stay near 331 ps
+  (`runs/030`).
 - Hold buffers are 4,297 against 3,795: the pass-through port buffers sit
   beside their stage registers in the strip (design review F1), so the
   `ul_in_data` ports lost the delay of the old detour and take 1,086 (137);
@@ -170,8 +176,9 @@ Open, and listed in the documents:
   has not been run.
 - The derivative's weight cache takes 432 hold buffers against 53 in
   release 1.3, from a gated branch 37 ps late at FF that was not
-  rebalanced; its skew within clk_half rose from 53.7 to 62.1 ps, cause not
-  analysed (`runs/028`, section 2).
+  rebalanced (`runs/028`, section 2). Its rises in clk_half and crossing
+  skew were traced (`make clock-sinks`, `runs/030`) but the tree was not
+  changed, since both stay within 80 ps.
 - The derivative's east column carries each weight macro's pin groups at
   one pin per M4 track (design review F2); the router leaves no violation,
   and no blockage was added.
@@ -238,6 +245,7 @@ database by the floorplan check and the early sign-off at both grades.
 | `make breakdown` | instances by stage and class, hold chains and power by group in `build/bpm/reports/breakdown.txt` (after a sign-off run) |
 | `make signoff` | the layout and its views, the whole sign-off of `bpm` and of `bpm_1228`, then `make checks`, `make grade-checks GRADE=_1228`, `make mutant-phase` and `make bench-random`; with `OUTLINE=square` the same for `bpm_square` and `bpm_square_1228`, and `make check-base-layout` as well; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, and `RELEASE_1228=0` leaves them off the faster grade |
 | `make check-base-layout` | the base outline's final DEF against release 1.3's sha256 |
+| `make clock-sinks` | a report, not a check: clk_half arrivals at SS by module, registers apart from macros, the clock paths of the earliest and latest pins and the worst clk_core/clk_half crossing pair (`CLOCK_SINKS`, `CLOCK_CROSSING`), in `build/bpm/checks/clock_sinks_slow.log`; `make clock-sinks-fault` shows it refusing ideal clocks |
 | `make bench` | the testbench in Verilator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
