@@ -7,7 +7,8 @@ the own checks) at SS in the functional mode, 3 threads, on two routed
 layouts with the flow's extraction of each:
 
 - the derivative: ``make clock-sinks OUTLINE=square`` on the working build
-  of main at fb725c2, whose final DEF is byte-equal to run 28's;
+  of main (fb725c2 with this report, committed in 34a29c4), whose final
+  DEF is byte-equal to run 28's;
 - release 1.3: the same goal with ``CLOCKS_DEF`` and ``CLOCKS_SPEF`` set to
   the final DEF and SPEF of run 25, the release run of 36c9267, whose
   layout equals run 24's.
