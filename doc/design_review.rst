@@ -536,8 +536,9 @@ W1     ``doc/path_groups_1228.rst`` (release 1.3, run 25's sign-off) gives
        rows must cover the pair's ends and worst slacks, and
        ``make path-table-fault`` drops a row and sees it caught. The same
        split stands in the derivative's tables
-       (``doc/path_groups_square_1228.rst``, run 28): 58 single-cycle ends
-       at +206.8 ps and the grid read at +1,377.3 ps.
+       (``doc/path_groups_square_1228.rst``, run 28, and again from the
+       release run of release 1.4, run 29, with the same figures): 58
+       single-cycle ends at +206.8 ps and the grid read at +1,377.3 ps.
 W2     ``make mutant-phase`` catches all three phase faults: guard and tie by
        ``word_load_phase`` (1,063 and 1,230 failures), the inverted
        ``half_phase`` register by ``half_phase_follows_gate`` (101,093
@@ -559,7 +560,9 @@ Q2     The placed check gives the band at 43.7 percent and the east column at
 Q3     CI runs the bench once per grade and the derivative's lock and design
        checks, placement, floorplan check and early sign-off at both grades
        beside the base's list; its time is in the README. Run 28 signed off
-       one outline at both grades and rebuilt the base byte for byte.
+       one outline at both grades and rebuilt the base byte for byte; the
+       release run (run 29) did the same under the release bars in 111
+       minutes, against 117 for run 28.
 Q4     Every pass-through pin is on M5 at its release-1.0 x (placed check
        ``pins_pass_through_m5`` and ``pins_base_order``); sign-off
        ``routing`` and ``drc`` pass (run 28).

@@ -853,7 +853,9 @@ the first grid column; the chip sees no difference at its pins.
 
 The derivative's figures come from its record run, run 28 (``runs/028``),
 which judged its one layout under both configurations on a clean clone;
-release 1.3's are those of section 9 (run 24).
+the release run of release 1.4 (run 29, ``runs/029``) judged the same
+layout, byte for byte, under the release bars and gave the same figures.
+Release 1.3's are those of section 9 (run 24).
 
 =======================================  ==================  ==================  ==================
 Figure                                   Release 1.3         Square, 1105.92     Square, 1228.8

@@ -32,4 +32,5 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 026,working tree of 04339e3,first floorplan of the square derivative: placement reviewed; routed trial (slack and electrical under bpm_square and bpm_square_1228),41.8,0,8.5,0,0,61020,10425.3,die 241.92 x 239.76 um at 60.2 %; placement 5.7 % of the die above 100 %; setup +132.2 ps at 1105.92 MHz
 027,working tree of 04339e3 with the port buffers in the strip,derivative with the pass-through port buffers in the strip (design review F1); whole sign-off of bpm_square,42.6,0,4.4,0,0,62195,10564.7,29 checks passed; record has no row yet; placement 2.9 % of the die above 100 %; IR 1.19 %; setup +133.0 ps at 1105.92 MHz
 028,8c24f28 (clean clone),record run of the square derivative (whole sign-offs of bpm_square and bpm_square_1228 with --record and own checks at both grades),42.6,0,4.4,0,0,62195,10564.7,SIGNOFF PASS for both (29 passed each); record written; own checks passed; base layout byte-equal to release 1.3; setup +133.0 ps at 1105.92 MHz
+029,fb725c2 (clean clone),release run of release 1.4 (whole sign-offs of bpm_square and bpm_square_1228 with --release and own checks at both grades),42.6,0,4.4,0,0,62195,10564.7,SIGNOFF PASS for both under the release bars; layout byte-equal to run 28; every own check passed; base layout byte-equal to release 1.3; release 1.4
 030,working tree of fb725c2 with the report of 34a29c4 (run 28 and run 25 layouts),clock-sink report at SS of the derivative and of release 1.3 (make clock-sinks),,,,,,,,clk_half skew 62.1 vs 53.7 ps from the grid SRAM clock lead (registers alone 23.2 vs 21.3 ps); crossing 24.7 vs 19.8 ps from a shorter clk_core tree

@@ -16,40 +16,49 @@ every outcome at them are in `doc/interface.rst`.
 
 ## Targets and results
 
-This tree holds release 1.3 (commit 36c9267, signed off at both grades) and
-the square derivative of release 1.4, the same design in a 241.92 x 239.76
-um tile for a chip that tiles the slices in a square array (specification,
-section 17). The make variable `OUTLINE` selects the layout of every goal
-from the floorplan on: `OUTLINE=base` (the default) builds release 1.3's
-outline with `flow/bpm/` into `build/bpm/`, judged by `signoff/bpm.toml`
-and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the derivative with
-`flow/bpm_square/` into `build/bpm_square/`, judged by
+This tree holds release 1.4 (commit fb725c2): release 1.3's design, signed
+off at both grades in its 282.96 x 237.60 um outline, and its square
+derivative, the same design in a 241.92 x 239.76 um tile for a chip that
+tiles the slices in a square array (specification, section 17), signed
+off at both grades too. The make variable `OUTLINE` selects the layout of
+every goal from the floorplan on: `OUTLINE=base` (the default) builds
+release 1.3's outline with `flow/bpm/` into `build/bpm/`, judged by
+`signoff/bpm.toml` and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the
+derivative with `flow/bpm_square/` into `build/bpm_square/`, judged by
 `signoff/bpm_square.toml` and `signoff/bpm_square_1228.toml`. Both take the
 same RTL, synthesized netlist, constraints and testbench, and the same pins
 on the same sides in the same order.
 
-The derivative's record run (run 28, `make signoff OUTLINE=square RECORD=1`
-on a clean clone of 8c24f28) gave SIGNOFF PASS for `bpm_square` and
-`bpm_square_1228`, renewed their record, and passed every own check at both
-grades, the rebuild of release 1.3's final DEF byte for byte included. The
-release run of release 1.4 (`make signoff OUTLINE=square RELEASE=1` on a
-clean clone of a release commit) has not been run, so release 1.4 is not
-declared: the derivative is signed off in run 28, not released.
+Release 1.4 is commit fb725c2. Its release run (run 29, `make signoff
+OUTLINE=square RELEASE=1` on a clean clone of fb725c2 with `build/` empty)
+gave SIGNOFF PASS for `bpm_square` and `bpm_square_1228` under the release
+bars, passed every own check at both grades, and rebuilt release 1.3's
+final DEF byte for byte in the same clone; its layout is byte-equal to the
+record run's (run 28, `make signoff OUTLINE=square RECORD=1` on a clean
+clone of 8c24f28). Later commits change no layout: they add a clock report
+(`make clock-sinks`, run 30) and documents.
 
-Release 1.3 is rebuilt with `git clone`, `git checkout 36c9267` and
-`make signoff RELEASE=1`; on this main, `make signoff` (or `make eco`)
-builds the same layout, and `make check-base-layout` compares its final DEF
-with release 1.3's (sha256 8839a4ca...). Earlier releases are rebuilt with
-`git clone`, `git checkout COMMIT` and `make signoff RELEASE=1` in that
-clone, with `build/` empty: release 1.2 is commit d3fc3a8 (runs 20 and 21;
-its change-order stage, patch and configuration live only there), release
-1.1 is commit e04dbc7 (runs 15 and 16) and release 1.0 is commit babde37
-(runs 12 and 13).
+How each release is rebuilt, each in a clone of its own with `build/`
+empty (`git clone`, `git checkout COMMIT`, then the command):
+
+| Release | Commit | Outline | Command | Runs |
+|---|---|---|---|---|
+| 1.4 | fb725c2 | square derivative | `make signoff OUTLINE=square RELEASE=1` | 28, 29 |
+| 1.3 | 36c9267 | base | `make signoff RELEASE=1` | 24, 25 |
+| 1.2 | d3fc3a8 | base | `make signoff RELEASE=1` (its change-order stage, patch and configuration live only there) | 20, 21 |
+| 1.1 | e04dbc7 | base | `make signoff RELEASE=1` | 15, 16 |
+| 1.0 | babde37 | base | `make signoff RELEASE=1` | 12, 13 |
+
+On this main, `make signoff` (or `make eco`) builds release 1.3's layout,
+and `make check-base-layout` compares its final DEF with release 1.3's
+(sha256 8839a4ca...); `make signoff OUTLINE=square` builds release 1.4's
+derivative.
 
 Every figure of release 1.3 below comes from its record run, run 24 (its
-release run 25 gave the same), and every figure of the derivative from run
-28. One layout serves both grades in each outline, so the layout and clock
-figures are the same in both columns of an outline.
+release run 25 gave the same), and every figure of the derivative from its
+record run, run 28 (its release run 29 gave the same). One layout serves
+both grades in each outline, so the layout and clock figures are the same
+in both columns of an outline.
 
 | Target | Limit | Release 1.3, 1105.92 MHz (run 24) | Release 1.3, 1228.8 MHz (run 24) | Square, 1105.92 MHz (run 28) | Square, 1228.8 MHz (run 28) | Measured by |
 |---|---|---|---|---|---|---|
@@ -142,7 +151,7 @@ gate's enable and a third phase mutant; the first routed layout at
 the record run of both configurations (run 24) and the release run
 (run 25).
 
-Done for release 1.4 so far: the derivative's locked limits and its two
+Done for release 1.4: the derivative's locked limits and its two
 configurations; the block folder `flow/bpm_square/` selected by
 `OUTLINE=square`, with its floorplan (fit check on the macro field, edge
 straps), its pin table generated from the base's (`make square-pins`,
@@ -153,8 +162,8 @@ check with the derivative's targets, the placement's overflow and the
 densities; the path table's split rows and clk_core margin by module (rows
 W1 and W3) on both outlines; the derivative's abstract held to release
 1.3's pins (`make check-lef OUTLINE=square`); `make check-base-layout`;
-CI for both outlines; the integration notes' section 14; runs 26 and 27 and
-the record run (run 28).
+CI for both outlines; the integration notes' section 14; runs 26 and 27,
+the record run (run 28) and the release run (run 29).
 
 Open, and listed in the documents:
 
@@ -171,9 +180,6 @@ Open, and listed in the documents:
 - ul_clk insertion (263.3 ps) stays above release 1.1's 238.3 ps because
   the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
   section 4); moving them would gate a change order's flip-flop.
-- Release 1.4 is not released: its release run (`make signoff OUTLINE=square
-  RELEASE=1` on a clean clone of the release commit, with `build/` empty)
-  has not been run.
 - The derivative's weight cache takes 432 hold buffers against 53 in
   release 1.3, from a gated branch 37 ps late at FF that was not
   rebalanced (`runs/028`, section 2). Its rises in clk_half and crossing
@@ -223,11 +229,13 @@ the derivative (`ci-square`), whose benches would repeat the base's: lock
 and design of `bpm_square` and `bpm_square_1228`, its own floorplan, scan
 and placement, its floorplan check, the early sign-off of both
 configurations on its placed design, and its pin table against the
-generator with a fault test. So the bench runs once per grade. `.ci/run` with its default threads (8
-flow threads, 8 sign-off cores) on a clean checkout of 2b139ae, with an
+generator with a fault test. So the bench runs once per grade. `.ci/run`
+with its default threads (8 flow threads, 8 sign-off cores) on a clean
+checkout of 2b139ae, with an
 empty HOME, took 23.5 minutes (1,413 s), while a path-table session of 3
-threads ran beside it for its first 16 minutes; later commits change only
-documents. That is within the 30-minute budget and over the 20-minute aim:
+threads ran beside it for its first 16 minutes; CI at the stop of fb725c2
+(release 1.4) passed in 1,431 s (23.9 minutes), and later commits add only
+a report outside CI (`make clock-sinks`) and documents. That is within the 30-minute budget and over the 20-minute aim:
 the base's list takes all of it, and the derivative's list (8.3 minutes
 alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
 sources, the placed database, its equivalence and its early sign-off; for
