@@ -231,11 +231,11 @@ and placement, its floorplan check, the early sign-off of both
 configurations on its placed design, and its pin table against the
 generator with a fault test. So the bench runs once per grade. `.ci/run`
 with its default threads (8 flow threads, 8 sign-off cores) on a clean
-checkout of 2b139ae, with an
-empty HOME, took 23.5 minutes (1,413 s), while a path-table session of 3
-threads ran beside it for its first 16 minutes; CI at the stop of fb725c2
-(release 1.4) passed in 1,431 s (23.9 minutes), and later commits add only
-a report outside CI (`make clock-sinks`) and documents. That is within the 30-minute budget and over the 20-minute aim:
+clone of 42b5188 (release 1.4's declaration), with an empty HOME and
+nothing else running, passed in 21.8 minutes (1,308 s); CI at the stop of
+fb725c2 took 23.9 minutes (1,431 s), and on 2b139ae 23.5 minutes beside a
+3-thread session. Later commits change only documents. That is within
+the 30-minute budget and over the 20-minute aim:
 the base's list takes all of it, and the derivative's list (8.3 minutes
 alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
 sources, the placed database, its equivalence and its early sign-off; for
