@@ -405,6 +405,33 @@ clock-sinks: scripts/clock_sinks.tcl scripts/timing_setup.tcl $(CHECK_SDC)
 	  status=$$?; grep -h '^clock_sinks: \|^FAIL' $(CHECK_DIR)/clock_sinks_slow.log; \
 	  grep -q '^DONE clock_sinks' $(CHECK_DIR)/clock_sinks_slow.log && test $$status -eq 0
 
+# Where the hold padding of the crossing, the weight cache and the SRAM
+# inputs comes from (a report, not part of the own checks): per class, the
+# worst paths' slack with and without their hold buffers, the derate-free
+# skew, the derate of the separate clock paths, and each SRAM's clock lead.
+# HOLD_CAUSES_VIEW is check (one corner, as sign-off times) or flow (both
+# corners and the flow constraints, as the flow's stages time, on an
+# unrouted stage such as CLOCKS_DEF=build/bpm/5_cts.def CLOCKS_SPEF=).
+HOLD_CAUSES_VIEW  ?= check
+HOLD_CAUSES_SCENE ?= fast
+
+.PHONY: hold-causes hold-causes-fault
+hold-causes: scripts/hold_causes.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@$(call layout_check,scripts/hold_causes.tcl,$(CHECK_DIR)/hold_causes_$(HOLD_CAUSES_VIEW)_$(HOLD_CAUSES_SCENE).log, \
+	  $(CLOCK_SETTINGS) CHECK_SCENE=$(HOLD_CAUSES_SCENE) HOLD_VIEW=$(HOLD_CAUSES_VIEW) FLOW_SDC_FILE=$(FLOW_SDC)); \
+	  status=$$?; grep -h '^hold_causes: \|^FAIL' $(CHECK_DIR)/hold_causes_$(HOLD_CAUSES_VIEW)_$(HOLD_CAUSES_SCENE).log; \
+	  grep -q '^DONE hold_causes' $(CHECK_DIR)/hold_causes_$(HOLD_CAUSES_VIEW)_$(HOLD_CAUSES_SCENE).log && test $$status -eq 0
+
+# With ideal clocks no clock pin has a propagated arrival: the report must
+# stop with a failure rather than give figures without the tree.
+hold-causes-fault: scripts/hold_causes.tcl scripts/timing_setup.tcl $(CHECK_SDC)
+	@if $(call layout_check,scripts/hold_causes.tcl,$(CHECK_DIR)/hold_causes_fault.log, \
+	  $(CLOCK_SETTINGS) CHECK_CLOCKS=ideal CHECK_SCENE=$(HOLD_CAUSES_SCENE) HOLD_VIEW=check); then \
+	  echo "fault: the hold-cause report ran on ideal clocks"; exit 1; fi
+	@grep -m 1 '^FAIL hold_causes ' $(CHECK_DIR)/hold_causes_fault.log \
+	  || (echo "fault: the hold-cause report failed otherwise"; tail -n 5 $(CHECK_DIR)/hold_causes_fault.log; exit 1)
+	@echo "fault: ideal clocks were refused by the hold-cause report"
+
 # With ideal clocks the report has no propagated arrival to read and must
 # stop with a failure rather than give empty figures.
 .PHONY: clock-sinks-fault
