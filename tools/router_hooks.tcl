@@ -15,3 +15,12 @@
 # pads only the ends under the margin: 27 buffers on the same database, with
 # the same hold slack left at the two ends that no buffer can mend (run 23).
 set routed_hold_options {-hold_missed_only}
+
+# ----------------------------------------------------------------------------
+# Hold repair after the clock tree (flow/stages/5_hold.tcl)
+# ----------------------------------------------------------------------------
+# The same at the tree stage: with the core word register's hold timed at one
+# corner, the crossing met the 5 ps margin at all but 3 of its 1,024 ends,
+# and the default still padded 516 of them (run 32). Ends that miss the
+# margin at the routed ECO stage are padded there.
+set tree_hold_options {-hold_missed_only}
