@@ -34,10 +34,11 @@ PLACE_INPUTS     := $(BPM_BUILD)/3_scan.odb $(FLOW_COMMON) flow/lib/scan.tcl $(c
                     flow/stages/4_place.tcl
 CTS_INPUTS       := $(BPM_BUILD)/4_place.odb $(FLOW_COMMON) $(call block_files,clock.tcl) flow/lib/scan.tcl \
                     flow/stages/5_cts.tcl
-ROUTE_INPUTS     := $(BPM_BUILD)/5_cts.odb $(FLOW_COMMON) flow/stages/6_route.tcl
+HOLD_INPUTS      := $(BPM_BUILD)/5_cts.odb $(FLOW_COMMON) flow/stages/5_hold.tcl
+ROUTE_INPUTS     := $(BPM_BUILD)/5_hold.odb $(FLOW_COMMON) flow/stages/6_route.tcl
 FINAL_INPUTS     := $(BPM_BUILD)/6_route.odb $(FLOW_COMMON) flow/stages/7_final.tcl
-ECO_INPUTS       := $(BPM_BUILD)/6_final.odb $(FLOW_COMMON) $(call block_files,eco.tcl) \
-                    flow/stages/8_eco.tcl
+ECO_INPUTS       := $(BPM_BUILD)/6_final.odb $(FLOW_COMMON) $(call block_files,eco.tcl) $(call block_files,clock.tcl) \
+                    flow/stages/8_eco.tcl flow/stages/8_eco_hold.tcl flow/stages/8_eco_report.tcl
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -57,7 +58,10 @@ $(BPM_BUILD)/4_place.inputs: FORCE | $(BPM_BUILD)/3_scan.odb
 $(BPM_BUILD)/5_cts.inputs: FORCE | $(BPM_BUILD)/4_place.odb
 	$(call content_stamp,$(CTS_INPUTS))
 
-$(BPM_BUILD)/6_route.inputs: FORCE | $(BPM_BUILD)/5_cts.odb
+$(BPM_BUILD)/5_hold.inputs: FORCE | $(BPM_BUILD)/5_cts.odb
+	$(call content_stamp,$(HOLD_INPUTS))
+
+$(BPM_BUILD)/6_route.inputs: FORCE | $(BPM_BUILD)/5_hold.odb
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(BPM_BUILD)/6_final.inputs: FORCE | $(BPM_BUILD)/6_route.odb
@@ -107,9 +111,11 @@ check-square-pins-fault:
 # ============================================================================
 # Stages
 # ============================================================================
-# $(call flow_stage,NAME) runs one stage script and keeps its log.
+# $(call flow_stage,NAME[,SETTINGS]) runs one stage script and keeps its log;
+# SETTINGS go into its environment, such as FLOW_CORNERS=fast for a session
+# of the fast corner alone (flow/bpm/setup.tcl).
 
-flow_stage = @mkdir -p $(BPM_LOGS) && $(FLOW_ENV) FLOW_STAGE=$(1) $(PNR) flow/lib/run.tcl \
+flow_stage = @mkdir -p $(BPM_LOGS) && $(FLOW_ENV) $(2) FLOW_STAGE=$(1) $(PNR) flow/lib/run.tcl \
              > $(BPM_LOGS)/$(1).log 2>&1 < /dev/null || (tail -n 40 $(BPM_LOGS)/$(1).log; exit 1)
 
 $(BPM_BUILD)/2_floorplan.odb: $(BPM_BUILD)/2_floorplan.inputs
@@ -133,6 +139,10 @@ $(BPM_BUILD)/placed.png: $(BPM_BUILD)/4_place.odb flow/lib/picture.tcl
 $(BPM_BUILD)/5_cts.odb: $(BPM_BUILD)/5_cts.inputs
 	$(call flow_stage,5_cts)
 	@grep -h -e "^cts: clock" -e "^cts: setup" -e "^cts: hold slack fast" $(BPM_LOGS)/5_cts.log
+
+$(BPM_BUILD)/5_hold.odb: $(BPM_BUILD)/5_hold.inputs
+	$(call flow_stage,5_hold,FLOW_CORNERS=fast)
+	@grep -h -e "^hold: hold slack" -e "RSZ-0032" $(BPM_LOGS)/5_hold.log
 
 $(BPM_BUILD)/6_route.odb: $(BPM_BUILD)/6_route.inputs
 	$(call flow_stage,6_route)
@@ -176,9 +186,13 @@ $(BPM_BUILD)/8_eco.gds: $(BPM_BUILD)/8_eco.odb flow/lib/gds.py
 ECO_PARASITICS ?=
 export ECO_PARASITICS
 
+# Three sessions: design and setup repair with both corners, hold repair and
+# routing with the fast corner alone, reports with both.
 $(BPM_BUILD)/8_eco.odb: $(BPM_BUILD)/8_eco.inputs
 	$(call flow_stage,8_eco)
-	@grep -h -e "^eco: " $(BPM_LOGS)/8_eco.log
+	$(call flow_stage,8_eco_hold,FLOW_CORNERS=fast)
+	$(call flow_stage,8_eco_report)
+	@grep -h -e "^eco: " $(BPM_LOGS)/8_eco.log $(BPM_LOGS)/8_eco_hold.log $(BPM_LOGS)/8_eco_report.log
 
 $(BPM_BUILD)/routed.png: $(BPM_BUILD)/6_final.odb flow/lib/picture.tcl
 	$(FLOW_ENV) PICTURE_DEF=$(BPM_BUILD)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -10,7 +10,7 @@ import re
 import sys
 import tomllib
 
-STAGES = "2_floorplan,3_scan,4_place,5_cts,6_route,8_eco"
+STAGES = "2_floorplan,3_scan,4_place,5_cts,5_hold,6_route,8_eco"
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 INPUT_PINS = {"A", "A1", "A2", "A3", "A4", "B", "B1", "B2", "B3", "C", "C1", "C2", "CI", "D",

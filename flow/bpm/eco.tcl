@@ -22,7 +22,9 @@ set eco_spef_corners {slow SS fast FF}
 proc read_eco_parasitics {spef} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
     foreach {corner name} $::eco_spef_corners {
-      read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+      if {$corner in $::flow_corners} {
+        read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+      }
     }
     puts "eco: parasitics of $::env(ECO_PARASITICS)"
   } else {
@@ -38,6 +40,24 @@ proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $state
+}
+
+# The state of 6_final passes from the setup session to the hold session
+# in a file.
+proc save_cell_state {state file} {
+  set handle [open $file w]
+  puts $handle $state
+  close $handle
+}
+
+proc load_cell_state {file} {
+  set handle [open $file]
+  set state [read $handle]
+  close $handle
+  if {[dict size $state] == 0} {
+    error "eco: no cell state in $file"
   }
   return $state
 }

@@ -34,9 +34,25 @@ if {[info exists ::views_only]} {
 # Timing libraries by corner
 # ----------------------------------------------------------------------------
 # RVT buffers are read only as the port drivers that the constraints name.
-define_corners slow fast
+# A session loads both corners, or the one that FLOW_CORNERS names. Hold is
+# repaired in a session of the fast corner alone: with both corners loaded
+# the timer takes the common-path credit off the paths that cross from a
+# generated clock to its master, and read the core word register's hold
+# about 13 ps worse at FF than a session of one corner, as sign-off times
+# it (run 31).
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne "" \
+                          ? $::env(FLOW_CORNERS) : {slow fast}}]
+foreach corner $flow_corners {
+  if {$corner ni {slow fast}} {
+    error "FLOW_CORNERS names '$corner', not slow or fast"
+  }
+}
+define_corners {*}$flow_corners
 
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $flow_corners} {
+    continue
+  }
   foreach flavour $vt_flavours {
     foreach family {AO INVBUF OA SIMPLE} {
       read_liberty -corner $corner [glob $lib_folder/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_*.lib.gz]
@@ -129,3 +145,6 @@ set hold_margin  5
 # (routed_hold_options, FLOW_HOOKS).
 set routed_hold_margin  10
 set routed_hold_options {}
+# The router's hook may likewise narrow the tree stage's hold repair
+# (tree_hold_options, FLOW_HOOKS).
+set tree_hold_options   {}

@@ -261,16 +261,18 @@ proc report_figures {stage} {
 
 # Worst setup slack of each path group (one for each clock, and those of
 # clock gating checks and path delays) at the slow corner, and once the
-# tree is built, worst hold slack at both corners.
+# tree is built, worst hold slack at each corner of the session.
 proc report_clock_slack {stage} {
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
-    puts [format "%s: setup slack %-12s %8.1f ps at %s" $stage [$path_end path_group_name] \
-      [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+  if {"slow" in $::flow_corners} {
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+      puts [format "%s: setup slack %-12s %8.1f ps at %s" $stage [$path_end path_group_name] \
+        [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+    }
   }
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return
   }
-  foreach corner {fast slow} {
+  foreach corner [lsort -decreasing $::flow_corners] {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
       puts [format "%s: hold slack %-4s %-12s %8.1f ps at %s" $stage $corner [$path_end path_group_name] \
         [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_cts.tcl  Clock tree stage: trees, macro clocks, repair
+# 5_cts.tcl  Clock tree stage: trees, macro clocks, setup repair
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
@@ -19,7 +19,13 @@ pull_trees_into_groups
 order_chains_by_leaf $scan_chains
 place_trunk_buffer $clock_trunk_port
 estimate_parasitics -placement
+report_offset_classes before
 lead_macro_clocks
+lead_macro_clocks
+balance_gate_branches
+delay_capture_gates
+lead_word_leaves
+report_offset_classes after
 report_macro_clocks tree
 report_clock_tree tree {clk_core clk_half clk_quarter}
 
@@ -33,9 +39,9 @@ read_strict_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold is repaired in the next stage, with the fast corner alone.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 check_macros

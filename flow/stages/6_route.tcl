@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 
 # Port delays count from the tree's mean arrival from here on.
 set ::clock_tree_built 1
-open_stage 5_cts
+open_stage 5_hold
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

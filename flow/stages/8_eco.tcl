@@ -1,6 +1,12 @@
 # ============================================================================
-# 8_eco.tcl  Timing ECO stage: repair and route again on 6_final
+# 8_eco.tcl  Timing ECO stage on 6_final: design and setup repair
 # ============================================================================
+# The first of three sessions of the routed ECO. This one, with both
+# corners loaded, trims the capture registers' clock offset where the routed
+# clk_half skew needs it (flow/bpm/clock.tcl) and repairs slew, load and
+# setup; 8_eco_hold.tcl then repairs
+# hold with the fast corner alone and routes again, and 8_eco_report.tcl
+# reports the result with both corners (flow/bpm/setup.tcl gives the reason).
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
 
@@ -8,6 +14,7 @@ set ::clock_tree_built 1
 open_stage 6_final
 set_propagated_clock [all_clocks]
 source $block_dir/eco.tcl
+source $block_dir/clock.tcl
 
 read_eco_parasitics $results_dir/8_eco_before.spef
 report_clock_slack before
@@ -16,40 +23,21 @@ report_clock_slack before
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 set before [cell_state]
+save_cell_state $before $results_dir/8_eco_cells.tcl
 remove_fillers
 global_route -start_incremental
+set trimmed [trim_capture_delays]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
 legalize_changes $before
-destroy_changed_wires $before
+set rerouted [destroy_changed_wires $before]
 global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Route and fill again
-# ----------------------------------------------------------------------------
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports_dir/8_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports_dir/8_eco_antenna.rpt
-filler_placement $fill_cells
-check_placement
-check_supplies
+# The hold session extracts this layout, which needs every net routed.
+if {$trimmed + $rerouted > 0} {
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports_dir/8_eco_setup_drc.rpt -verbose 1
+}
 
-save_stage 8_eco
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-read_extracted_parasitics $results_dir/8_eco.spef
-report_figures eco
-report_vt_share eco
-report_clock_tree eco {clk_core clk_half clk_quarter}
-report_clock_slack eco
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
-  > $reports_dir/8_eco_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} \
-  > $reports_dir/8_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
-report_tns
-report_wns
+save_stage 8_eco_setup
