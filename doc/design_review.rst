@@ -23,7 +23,9 @@ plan. Rows F1 to F5 are the cases that a reviewer with no part in the
 derivative's floorplan worked through the specification's derivative
 section and the first placement's reports (run 26); a routed trial of that
 floorplan ran beside the review, and its results were not given to the
-reviewer. Every fix is part of the Broomedge-BPM block
+reviewer. Rows K1 to K3 are findings of a review of the plan of release 1.5
+(hold met by the clock tree in both outlines), made before the first change
+by a reviewer with no part in the plan. Every fix is part of the Broomedge-BPM block
 specification, and each row names the test or run that must show its case.
 The result of each run is recorded with the run.
 
@@ -364,6 +366,28 @@ The result of each run is recorded with the run.
 |     | and hold on the 1,024-bit crossing rests on  |          |                                      |                    |
 |     | clock skew alone (base: +8.7 ps at FF).      |          |                                      |                    |
 +-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| K1  | The draft's capture-side offset breaks the   | high     | An SS budget: the capture side takes | the clock check at |
+|     | 80 ps skew budget of clk_half at SS: the     |          | what the clk_half and crossing skew  | SS and the hold    |
+|     | capture registers are already its latest     |          | leave, with the SRAM leads in the    | classes at FF on   |
+|     | pins, leaving about 26 ps (base) and 18 ps   |          | sum, by a delay below the bank       | each outline's     |
+|     | (square) under the earliest SRAM pin, and    |          | gate's output; the rest goes on the  | first layout       |
+|     | the draft's later net does not exist.        |          | word side; what neither takes stays  |                    |
+|     |                                              |          | as padding with its reason.          |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| K2  | The draft sized the offset from release      | high     | Measure first, per outline: the      | a run record of    |
+|     | 1.2's figure of about 30 ps at FF, measured  |          | worst crossing pairs at FF with the  | that measurement   |
+|     | on another tree; at SS in 1.3 and 1.4 the    |          | common path's derate removed, the    | on both outlines   |
+|     | capture clock already arrives 19.8 and 24.7  |          | skew apart from the derate, the      | before the first   |
+|     | ps after the word register's.                |          | unbuffered hold slack, and why the   | change             |
+|     |                                              |          | tree stage places about 1,250        |                    |
+|     |                                              |          | buffers.                             |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
+| K3  | The draft's setup target could not fail: no  | low      | Worst setup at 1228.8 MHz at least   | path tables and    |
+|     | more than 10 ps below, unless the cause is   |          | +40 ps in each outline, and the      | the job's run      |
+|     | given, lies inside the spread of a new       |          | slack of each path class that an     | records            |
+|     | layout.                                      |          | offset alters before and after it on |                    |
+|     |                                              |          | the same layout.                     |                    |
++-----+----------------------------------------------+----------+--------------------------------------+--------------------+
 
 
 The reviewers also checked and found sound the PRB-to-word mapping with its
@@ -423,7 +447,9 @@ which judged one layout under ``bpm`` and ``bpm_1228`` in a clean clone;
 rows W1 and W3 are judged again on release 1.3's release run (run 25) by
 the path tables of this tree. Rows Q and F come from the derivative's runs
 26 and 27 and its record run, run 28 (``runs/028``), which judged one
-layout under ``bpm_square`` and ``bpm_square_1228`` in a clean clone.
+layout under ``bpm_square`` and ``bpm_square_1228`` in a clean clone. Rows K
+come from run 31 (the measurement before any change) and the trial layouts
+of run 32; release 1.5 has no record run yet.
 
 =====  ==========================================================================
 ID     Result
@@ -592,4 +618,29 @@ F5     The derivative's grid read under the multicycle holds +13.6 ps at
        ``make hold-classes`` does not list the word register among the 20
        worst FF ends, which are SRAM inputs and scan ends at +4.4 ps; the
        crossing skew from clk_core to clk_half is 24.7 ps at SS (run 28).
+K1     Open. On trial T15 of release 1.5 (run 32; flow extraction, not a whole
+       sign-off) the clock check at SS gives clk_half's skew, SRAM pins in
+       the sum, at 77.7 ps in both outlines and the crossing skew at 74.8
+       (base) and 68.5 ps (square); the capture side took a buffer below
+       61 of 64 gates (base) and 49 of 64 (square) once the routed trim had
+       taken out those past the budget, and the word side moved 9 and 5
+       leaves. The crossing keeps 206 and 139 hold buffers, over the target
+       of 100; the hold classes at FF give its unbuffered slack down to
+       -2.4 and +3.4 ps. Earlier trials with a bound only at the estimate
+       reached 81.9 to 103.2 ps of skew (run 32, section 2).
+K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
+       change (run 31): the worst crossing pairs at FF, routed, miss by 9.1
+       and 5.4 ps without their buffers, with a derate-free mean skew of
+       -0.9 and -2.2 ps and 19 ps of derate on the separate paths; the tree
+       stage placed its buffers because its two-corner sessions took about
+       12.5 ps of common-path credit off the crossing, the derivative's
+       estimate a further 10.9 ps, and its 5 ps margin; the repair's padding
+       of ends that met the margin (516 of them once the crossing was timed
+       at one corner, run 32) was found on the first trial. Its fault run
+       stops on ideal clocks.
+K3     Open. Sign-off of T15 at 1228.8 MHz (``slack`` only, run 32):
+       +33.8 ps (base), under the +40 ps target, and +80.6 ps (square);
+       the classes that the offsets alter keep over 330 ps of setup at the
+       tree stage before and after them (run 32, section 3). The path tables
+       of release 1.5 wait for its record run.
 =====  ==========================================================================

@@ -1102,3 +1102,71 @@ throughput and latency goals. One layout must pass the sign-off at both
 grades, and the base of release 1.3 must still be built byte for byte from
 the same commit. The derivative's measured figures are in the integration
 notes (section 14) and the README, each with the run that made it.
+
+18 Hold at the clock tree (release 1.5)
+=======================================
+
+Release 1.5 meets hold at the 1,024-bit crossing, the weight cache and the
+SRAM inputs by the clock tree rather than by padding, in both outlines. The
+RTL, netlist, constraints, testbench, pins, outlines and power grid are
+release 1.4's. The causes come from a measurement before any change
+(run 31): at sign-off the unbuffered crossing misses hold at FF by at most
+9.1 ps (base) and 5.4 ps (square), with its mean skew within 2.2 ps of
+zero, and the flow padded it because its sessions loaded both corners,
+which takes the common-path credit (about 12.5 ps) off the paths from a
+generated clock to its master, because the derivative's estimate put the
+word register's clock 16.9 ps later than routing, and because its repair
+padded ends that met its margin.
+
+Hold repair. The tree stage's hold repair and the routed ECO's run in
+sessions of the fast corner alone, as sign-off times hold, and pad only the
+ends under their margins (5 and 10 ps, unchanged).
+
+The crossing. The offset is taken where the 80 ps skew budgets at SS leave
+room:
+
+===================  =======================  =======================
+Offset               Base                     Square
+===================  =======================  =======================
+capture side         at most 22 ps at SS      at most 15 ps at SS
+                     (about 9.5 ps at FF)     (about 9 ps at FF)
+clk_half skew bound  70 ps at the estimate,   70 ps at the estimate,
+                     78 ps routed             78 ps routed
+word side            8 ps earlier at FF       15 ps earlier at FF
+===================  =======================  =======================
+
+The capture side is one buffer below each capture bank gate's output,
+chosen gate by gate within both bounds; the skew bound runs from the
+earliest SRAM clock pin of clk_half to the gate's latest register. The word
+side moves leaves of the core word register onto nearby earlier nets of
+clk_core, at most two moved leaves a net.
+
+The routed ECO stage takes the capture buffer out below each gate whose
+latest register lies more than 78 ps past the earliest clk_half SRAM pin at
+SS, and pads what that gives back. The offsets that a layout reaches, at
+SS and FF, are given by the flow's tree-stage log and in the record run;
+what neither side covers stays as padding with its count.
+
+The weight cache. Each current_vector gate takes the cell, from its LVT
+ICGx1 to SLVT ICGx1, x2 and x3 on the same net, whose registers' mean
+clock comes nearest to leading their next_vector feeders by 6 ps at FF.
+Moving the gates onto earlier nets lengthened their separate clock paths
+and cost more hold than it gave (run 32).
+
+The SRAM clocks. Each SRAM clock pin is brought to lead the mean arrival at
+its write registers by 34 ps at SS at the tree stage's estimate, a lead
+above that counting three times one below it; where no move onto a nearby
+net reaches within 5 ps, the macro gets a branch of its own, a chain of
+leaf buffers 30 um apart from an earlier net of its domain. The aim lies
+below the plan's 40 ps because routing brings a long branch 5 to 21 ps
+earlier than the estimate and the capture offset needs the room in
+clk_half's skew. Targets: every lead within 30 to 50 ps at SS, or its
+figure and cause.
+
+Targets. Every locked limit of the four configurations; skew within 80 ps
+at SS in each domain and at the crossing registers, the SRAM leads
+included; fewer than 100 hold buffers before the core word register in
+each outline, or the count that the skew budget leaves with its reason; at
+most 60 before the weight cache; worst setup at 1228.8 MHz at least +40 ps
+in each outline; and, for each path class that an offset alters, its slack
+before and after on the same layout (the tree stage's log prints both).

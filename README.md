@@ -49,10 +49,16 @@ empty (`git clone`, `git checkout COMMIT`, then the command):
 | 1.1 | e04dbc7 | base | `make signoff RELEASE=1` | 15, 16 |
 | 1.0 | babde37 | base | `make signoff RELEASE=1` | 12, 13 |
 
-On this main, `make signoff` (or `make eco`) builds release 1.3's layout,
-and `make check-base-layout` compares its final DEF with release 1.3's
-(sha256 8839a4ca...); `make signoff OUTLINE=square` builds release 1.4's
-derivative.
+On this main, release 1.5 (hold met by the clock tree in both outlines,
+specification, section 18) is under way and not declared: from commit
+73167d6 on, the flow's hold stages and clock tree differ, so `make signoff`
+and `make signoff OUTLINE=square` build new layouts of both outlines, which
+no whole sign-off has judged yet, and `make check-base-layout`, which
+compares the base's final DEF with release 1.3's (sha256 8839a4ca...),
+fails on this main until release 1.5 is declared and the check takes its
+layout. Releases 1.3 and 1.4 are rebuilt from their commits as the table
+above says. The figures below are those of releases 1.3 and 1.4; the trial
+layouts of release 1.5 are in `runs/032`.
 
 Every figure of release 1.3 below comes from its record run, run 24 (its
 release run 25 gave the same), and every figure of the derivative from its
@@ -165,12 +171,56 @@ W1 and W3) on both outlines; the derivative's abstract held to release
 CI for both outlines; the integration notes' section 14; runs 26 and 27,
 the record run (run 28) and the release run (run 29).
 
+Under way for release 1.5 (issue of this release; specification, section
+18; design review rows K1 to K3):
+
+- Done: the measurement before any change (`make hold-causes`, run 31,
+  design review K2): at sign-off the unbuffered crossing misses hold at FF
+  by at most 9.1 ps (base) and 5.4 ps (square) with a mean skew within
+  2.2 ps of zero, and the flow padded it because its two-corner sessions
+  took 12.5 ps of common-path credit off it, because of the derivative's
+  estimate, and because the tree stage's repair padded ends that met its
+  margin. Run 28's "gated branch 37 ps late" at the weight cache was a
+  derated path figure; without derate its skew is +3.1 ps.
+- Done in the flow: hold repair in sessions of the fast corner alone
+  (`flow/stages/5_hold.tcl`, and the routed ECO in three sessions), padding
+  only misses; a capture delay gate by gate within clk_half's skew, trimmed
+  on the routed wires; word leaves onto earlier nearby nets; faster weight
+  cache gates on the same nets; SRAM clock branches of their own.
+- Trials (run 32, flow figures, not signed off as a whole): in trial T15
+  the hold buffers fall from 3,795 to 1,317 (base) and from 4,297 to 2,049
+  (square); before the core word register from 1,316 to 206 and from 1,234
+  to 139, short of the target of 100; before the weight cache from 53 to 4
+  and from 432 to 57 (target 60); clk_half's skew at SS 77.7 ps in both,
+  within 80. Sign-off's `slack` and `electrical` alone on T15 pass at both
+  grades: setup +124.2 / +33.8 ps (base, 1105.92 / 1228.8 MHz) and
+  +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps; no whole sign-off has
+  run.
+- Open: the base's setup at 1228.8 MHz on T15 (+33.8 ps) under the
+  +40 ps target (design review K3); the word register's count over 100 in
+  both outlines (the skew
+  budget of clk_half and the two-leaf bound on the word side limit the
+  offset); SRAM leads under 30 ps (base layer 0 at 26.5 and 27.2 ps, the
+  derivative's layer 0 bank a, layer 1 and weight store at 13.5 to 28.8 ps),
+  since the estimate and the routing of long branches disagree by up to
+  21 ps; setup of clk_core swings by up to 47 ps between trials; the
+  U-plane port budgets count from the mean register arrival of all clk_half
+  registers, offset group included, as the unchanged constraints say, so
+  the reference moves: in T15 the mean clk_half arrival at SS rose from
+  301.0 to 311.9 ps (base) and from 294.2 to 305.1 ps (square) in the
+  flow's reports, more than the capture group's share, because the SRAM
+  branches load the upper clk_half nets (clk_core's mean moved by -1.7 and
+  +0.7 ps); the record and release runs of both outlines, the renewed
+  views, path tables and integration notes; CI time of this tree.
+
 Open, and listed in the documents:
 
 - The word register's clock at FF arrives about 30 ps after the half
   capture register's early clock, because the two groups' clock paths part
   at the core and half gates at the root; the tree stage's hold repair puts
   1,316 buffers before it (`runs/024`, section 3). The skew was not changed.
+  Run 31 measured the mean skew at FF within 2.2 ps of zero on releases 1.3
+  and 1.4; release 1.5 addresses the padding.
 - The hold margin at FF is small (+4.0 ps). Hold is repaired to 10 ps on the
   routed wires, and the sign-off's extraction lies about 6 ps below the
   flow's at the SRAM write-data inputs (run 23).
@@ -181,8 +231,9 @@ Open, and listed in the documents:
   the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
   section 4); moving them would gate a change order's flip-flop.
 - The derivative's weight cache takes 432 hold buffers against 53 in
-  release 1.3, from a gated branch 37 ps late at FF that was not
-  rebalanced (`runs/028`, section 2). Its rises in clk_half and crossing
+  release 1.3; run 28 gave the cause as a gated branch 37 ps late at FF,
+  a derated path figure: without derate the skew is +3.1 ps and the buffers
+  come from the hold margins over longer separate clock paths (run 31). Its rises in clk_half and crossing
   skew were traced (`make clock-sinks`, `runs/030`) but the tree was not
   changed, since both stay within 80 ps.
 - The derivative's east column carries each weight macro's pin groups at
