@@ -618,16 +618,17 @@ F5     The derivative's grid read under the multicycle holds +13.6 ps at
        ``make hold-classes`` does not list the word register among the 20
        worst FF ends, which are SRAM inputs and scan ends at +4.4 ps; the
        crossing skew from clk_core to clk_half is 24.7 ps at SS (run 28).
-K1     Open. On trial T15 of release 1.5 (run 32; flow extraction, not a whole
-       sign-off) the clock check at SS gives clk_half's skew, SRAM pins in
-       the sum, at 77.7 ps in both outlines and the crossing skew at 74.8
-       (base) and 68.5 ps (square); the capture side took a buffer below
-       61 of 64 gates (base) and 49 of 64 (square) once the routed trim had
-       taken out those past the budget, and the word side moved 9 and 5
-       leaves. The crossing keeps 206 and 139 hold buffers, over the target
-       of 100; the hold classes at FF give its unbuffered slack down to
-       -2.4 and +3.4 ps. Earlier trials with a bound only at the estimate
-       reached 81.9 to 103.2 ps of skew (run 32, section 2).
+K1     Open. On the trials of release 1.5 with this tree's scripts (run 32;
+       base T16, square T15; flow extraction, not a whole sign-off) the
+       clock check at SS gives clk_half's skew, SRAM pins in the sum, at
+       76.5 and 77.7 ps and the crossing skew at 53.5 and 68.5 ps; the
+       capture side took a buffer below 64 of 64 gates (base) and 49 of 64
+       (square) once the routed trim had taken out those past the budget,
+       and the word side moved 19 and 5 leaves. The crossing keeps 80 and
+       139 hold buffers, the derivative's over the target of 100; the hold
+       classes at FF give its unbuffered slack down to -1.0 and +3.4 ps.
+       Earlier trials with a bound only at the estimate reached 81.9 to
+       103.2 ps of skew (run 32, section 2).
 K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        change (run 31): the worst crossing pairs at FF, routed, miss by 9.1
        and 5.4 ps without their buffers, with a derate-free mean skew of
@@ -638,8 +639,9 @@ K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        of ends that met the margin (516 of them once the crossing was timed
        at one corner, run 32) was found on the first trial. Its fault run
        stops on ideal clocks.
-K3     Open. Sign-off of T15 at 1228.8 MHz (``slack`` only, run 32):
-       +33.8 ps (base), under the +40 ps target, and +80.6 ps (square);
+K3     Open. Sign-off at 1228.8 MHz (``slack`` only, run 32): +55.7 ps on
+       the base's T16 and +80.6 ps on the derivative's T15, over the +40 ps
+       target, but +33.8 ps on the base's T15, so a new layout can miss it;
        the classes that the offsets alter keep over 330 ps of setup at the
        tree stage before and after them (run 32, section 3). The path tables
        of release 1.5 wait for its record run.

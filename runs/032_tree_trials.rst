@@ -61,6 +61,10 @@ T14, T15
   buffer. T14 stopped in the ECO's hold session, whose extraction refused
   the trimmed nets without wires; in T15 the first session routes them
   again before it saves.
+T16
+  T15 with the base's word leaves allowed up to six moves onto one net
+  (the derivative keeps two); base only, the derivative's layout being
+  T15's.
 
 2 Results
 =========
@@ -93,6 +97,7 @@ T13        base     1,339  148    1      1      137    71.0    78.3    74.2
            square   1,867  9      55     17     825    66.7    84.0    64.3
 T15        base     1,317  206    4             60     28.8    77.7    74.8
            square   2,049  139    57     13     875    75.7    77.7    68.5
+T16        base     1,255  80     3             116    51.4    76.5    53.5
 =========  =======  =====  =====  =====  =====  =====  ======  ======  ======
 
 The release rows give the record runs' figures (runs 24 and 28, skews from
@@ -128,34 +133,40 @@ What each trial showed:
   344.7 ps at SS, the latest pins being word registers), and the crossing
   took 390 and then 2,138 buffers with no capture delay. The two-leaf bound
   per net (T12) keeps 5 of the derivative's 29 leaves and 9 of the base's
-  26 moved, which gives the base's word side less than T10's.
+  26 moved, which gives the base's word side less than T10's; with six a
+  net the base moved 19 (T16) and its crossing kept 80 buffers.
 - Setup of clk_core at the ECO stage moves between 28.8 and 75.7 ps from
   one trial to the next, on combiner paths that no offset touches; T15's
   base figure is the lowest of all trials.
 
-3 Sign-off of T15
-=================
+3 Sign-off of T15 and T16
+=========================
 
-``signoff run ... --only slack,electrical`` on copies of T15's 1_synth.v,
+``signoff run ... --only slack,electrical`` on copies of T15's (and T16's
+base) 1_synth.v,
 8_eco.def, 8_eco.v and 8_eco.gds, 4 cores each, each configuration with its
-own ``--out`` (``build/signoff/t15_*``, not committed): SIGNOFF PARTIAL for
-all four, ``slack`` 36 of 36 and ``electrical`` passed in each. Only these
-two groups ran; the other checks of the sign-off were not run on T15.
+own ``--out`` (``build/signoff/t15_*`` and ``t16_*``, not committed):
+SIGNOFF PARTIAL for all six, ``slack`` 36 of 36 and ``electrical`` passed
+in each. Only these two groups ran; the other checks of the sign-off were
+not run on T15 or T16.
 
 ===========================  ==========  ==========  ==========  ==========
 Figure (sign-off)            bpm         bpm_1228    bpm_square  square 1228
 ===========================  ==========  ==========  ==========  ==========
-worst setup, SS              +124.2 ps   +33.8 ps    +171.0 ps   +80.6 ps
-worst hold, SS/TT/FF         +6.9 ps     +6.9 ps     +6.3 ps     +6.3 ps
+worst setup, SS, T15         +124.2 ps   +33.8 ps    +171.0 ps   +80.6 ps
+worst hold, SS/TT/FF, T15    +6.9 ps     +6.9 ps     +6.3 ps     +6.3 ps
+worst setup, SS, T16         +146.2 ps   +55.7 ps    \-          \-
+worst hold, SS/TT/FF, T16    +6.9 ps     +6.9 ps     \-          \-
 release 1.3 / 1.4 setup      +173.8 ps   +83.4 ps    +133.0 ps   +42.6 ps
 release 1.3 / 1.4 hold       +4.0 ps     +4.0 ps     +4.4 ps     +4.4 ps
 ===========================  ==========  ==========  ==========  ==========
 
-The base's setup at 1228.8 MHz (+33.8 ps) misses the target of +40 ps of
-the plan of release 1.5; it is not a locked limit, which asks for 0. The
-worst ends lie in the combiner as in release 1.3, and the flow's figure of
-this trial is the lowest of all trials (section 2), so the cause is taken
-to be the spread of a new layout rather than an offset; the path classes
+T15's base setup at 1228.8 MHz (+33.8 ps) misses the target of +40 ps of
+the plan of release 1.5 (not a locked limit, which asks for 0); T16's
+(+55.7 ps) meets it. The worst ends lie in the combiner in both, as in
+release 1.3, and T15's flow figure is the lowest of all trials (section
+2), so the miss is taken to be the spread of a new layout rather than an
+offset; the path classes
 that the offsets alter are printed by the tree stage before and after
 them (``clock: before`` and ``clock: after`` lines of ``5_cts.log``).
 T15's, at the tree stage's estimate:
@@ -173,6 +184,8 @@ capture register read       898.3 / 911.1,           859.9 / 886.0,
                             +71.3 / +60.2            +60.4 / +49.2
 ==========================  =======================  =======================
 
-These are before the hold stage's repair, in ps. No class that an offset
+These are before the hold stage's repair, in ps. T16's base differs only
+in the word register's fan-out after the offsets: 357.8 ps of setup and
+-2.7 ps of hold. No class that an offset
 alters loses setup to under 330 ps; the hold that the word register's
 fan-out and the SRAM inputs lose at FF is padded by the hold stage.

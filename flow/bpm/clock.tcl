@@ -747,9 +747,11 @@ proc try_nearby_nets {pin root target scene measure aim} {
 
 # Moves onto one net, counted so that no net takes more than net_take_limit
 # moved pins: each move is timed alone, and many onto one net would slow
-# its driver for all of them.
+# its driver for all of them. The derivative's word leaves came out later
+# once routed with no bound (run 32, T10); the base's did not, and the
+# bound of 2 left its crossing 206 buffers against 8 without it (T15, T10).
 set nets_taken     {}
-set net_take_limit 2
+set net_take_limit 6
 
 # ----------------------------------------------------------------------------
 # Gated branches against their feeders

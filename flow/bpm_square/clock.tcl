@@ -14,3 +14,8 @@ set capture_delay_limit 15.0
 # takes 13.3 ps at SS within that limit, and its routed crossing still had
 # 246 ends under the ECO's 10 ps margin with 10 ps (run 32).
 set word_lead_shift 15.0
+
+# No net takes more than two of the derivative's moved word leaves: with no
+# bound, 27 of its 29 leaves moved and some came out later once routed, and
+# the crossing took 2,138 buffers (run 32, T10).
+set net_take_limit 2

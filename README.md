@@ -187,31 +187,32 @@ Under way for release 1.5 (issue of this release; specification, section
   only misses; a capture delay gate by gate within clk_half's skew, trimmed
   on the routed wires; word leaves onto earlier nearby nets; faster weight
   cache gates on the same nets; SRAM clock branches of their own.
-- Trials (run 32, flow figures, not signed off as a whole): in trial T15
-  the hold buffers fall from 3,795 to 1,317 (base) and from 4,297 to 2,049
-  (square); before the core word register from 1,316 to 206 and from 1,234
-  to 139, short of the target of 100; before the weight cache from 53 to 4
-  and from 432 to 57 (target 60); clk_half's skew at SS 77.7 ps in both,
-  within 80. Sign-off's `slack` and `electrical` alone on T15 pass at both
-  grades: setup +124.2 / +33.8 ps (base, 1105.92 / 1228.8 MHz) and
-  +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps; no whole sign-off has
-  run.
-- Open: the base's setup at 1228.8 MHz on T15 (+33.8 ps) under the
-  +40 ps target (design review K3); the word register's count over 100 in
-  both outlines (the skew
-  budget of clk_half and the two-leaf bound on the word side limit the
-  offset); SRAM leads under 30 ps (base layer 0 at 26.5 and 27.2 ps, the
-  derivative's layer 0 bank a, layer 1 and weight store at 13.5 to 28.8 ps),
+- Trials (run 32, flow figures, not signed off as a whole), with the
+  scripts of this tree: the base's trial T16 and the derivative's T15.
+  Hold buffers fall from 3,795 to 1,255 (base) and from 4,297 to 2,049
+  (square); before the core word register from 1,316 to 80 and from 1,234
+  to 139, the derivative's short of the target of 100; before the weight
+  cache from 53 to 3 and from 432 to 57 (target 60); clk_half's skew at SS
+  76.5 and 77.7 ps, within 80. Sign-off's `slack` and `electrical` alone
+  pass at both grades: setup +146.2 / +55.7 ps (base, 1105.92 / 1228.8
+  MHz) and +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps; no whole
+  sign-off has run.
+- Open: setup at 1228.8 MHz swings by tens of ps from one layout to the
+  next (T15's base gave +33.8 ps, under the +40 ps target; design review
+  K3); the derivative's word register count over 100 (the skew budget of
+  clk_half and the two-leaf bound on its word side limit the offset); SRAM
+  leads under 30 ps (base layer 0 at 28.6 and 29.2 ps, the derivative's
+  layer 0 bank a, layer 1 and weight store at 13.5 to 28.8 ps),
   since the estimate and the routing of long branches disagree by up to
-  21 ps; setup of clk_core swings by up to 47 ps between trials; the
-  U-plane port budgets count from the mean register arrival of all clk_half
+  21 ps; the U-plane port budgets count from the mean register arrival of all clk_half
   registers, offset group included, as the unchanged constraints say, so
   the reference moves: in T15 the mean clk_half arrival at SS rose from
   301.0 to 311.9 ps (base) and from 294.2 to 305.1 ps (square) in the
   flow's reports, more than the capture group's share, because the SRAM
   branches load the upper clk_half nets (clk_core's mean moved by -1.7 and
   +0.7 ps); the record and release runs of both outlines, the renewed
-  views, path tables and integration notes; CI time of this tree.
+  views, path tables and integration notes, and the macro-clock and
+  hold-class figures of `make signoff` on the new layouts.
 
 Open, and listed in the documents:
 
@@ -285,8 +286,11 @@ with its default threads (8 flow threads, 8 sign-off cores) on a clean
 clone of 42b5188 (release 1.4's declaration), with an empty HOME and
 nothing else running, passed in 21.8 minutes (1,308 s); CI at the stop of
 fb725c2 took 23.9 minutes (1,431 s), and on 2b139ae 23.5 minutes beside a
-3-thread session. Later commits change only documents. That is within
-the 30-minute budget and over the 20-minute aim:
+3-thread session. On a clean clone of a29c12e (release 1.5's flow, whose
+setup file CI reads up to placement) it passed in 22.0 minutes (1,322 s),
+with a layout trial and two 4-core sign-off runs beside it for its second
+half, so that figure is not an alone time. That is within the 30-minute
+budget and over the 20-minute aim:
 the base's list takes all of it, and the derivative's list (8.3 minutes
 alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
 sources, the placed database, its equivalence and its early sign-off; for
