@@ -65,6 +65,11 @@ T16
   T15 with the base's word leaves allowed up to six moves onto one net
   (the derivative keeps two); base only, the derivative's layout being
   T15's.
+T17
+  T16 with the derivative's word leaves allowed three moves a net,
+  derivative only (8 flow threads): 7 leaves moved, and the crossing kept
+  167 buffers against T15's 139, with the ECO stage's setup of clk_core at
+  42.5 ps; the bound of two was kept.
 
 2 Results
 =========
@@ -98,6 +103,7 @@ T13        base     1,339  148    1      1      137    71.0    78.3    74.2
 T15        base     1,317  206    4             60     28.8    77.7    74.8
            square   2,049  139    57     13     875    75.7    77.7    68.5
 T16        base     1,255  80     3             116    51.4    76.5    53.5
+T17        square   2,091  167    48     26     901    42.5    77.7    66.0
 =========  =======  =====  =====  =====  =====  =====  ======  ======  ======
 
 The release rows give the record runs' figures (runs 24 and 28, skews from
