@@ -195,3 +195,19 @@ in the word register's fan-out after the offsets: 357.8 ps of setup and
 -2.7 ps of hold. No class that an offset
 alters loses setup to under 330 ps; the hold that the word register's
 fan-out and the SRAM inputs lose at FF is padded by the hold stage.
+
+4 Rebuild at the default threads, pictures
+==========================================
+
+``make eco`` and ``make OUTLINE=square eco`` at the default 8 flow threads,
+on the committed scripts (ed39b65 and aa6c4c1), rebuilt T16's base and T15's
+derivative byte for byte: final DEF sha256 402a801fcd4d670c... (base, T16
+at 6 threads) and 452d81b96b9fd3a0... (square, T15 at 7 threads and T18 at
+8). The flow's results do not depend on its thread count here.
+
+``make pictures FINAL_STAGE=8_eco`` drew the divided clock trees of those
+two layouts, committed as ``runs/032_bpm_clock_divided.png`` and
+``runs/032_bpm_square_clock_divided.png`` (clk_half yellow, clk_quarter
+cyan): the long straight runs into the SRAM columns and the weight store's
+corners are the SRAM clock branches of their own.
+
