@@ -188,7 +188,9 @@ Under way for release 1.5 (issue of this release; specification, section
   on the routed wires; word leaves onto earlier nearby nets; faster weight
   cache gates on the same nets; SRAM clock branches of their own.
 - Trials (run 32, flow figures, not signed off as a whole), with the
-  scripts of this tree: the base's trial T16 and the derivative's T15.
+  scripts of this tree: the base's trial T16 and the derivative's T15,
+  which `make eco` and `make OUTLINE=square eco` on this tree rebuild byte
+  for byte at the default threads.
   Hold buffers fall from 3,795 to 1,255 (base) and from 4,297 to 2,049
   (square); before the core word register from 1,316 to 80 and from 1,234
   to 139, the derivative's short of the target of 100; before the weight
