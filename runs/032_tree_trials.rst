@@ -211,3 +211,38 @@ two layouts, committed as ``runs/032_bpm_clock_divided.png`` and
 cyan): the long straight runs into the SRAM columns and the weight store's
 corners are the SRAM clock branches of their own.
 
+5 Whole sign-off of the derivative's layout
+===========================================
+
+``signoff run signoff/bpm_square.toml -j 8`` with ``stages`` on a copy of
+the derivative's 1_synth.v, 8_eco.def, 8_eco.gds and 8_eco.v from the
+committed scripts (T18, byte-equal to T15), its own ``--out``
+(``build/signoff/t18_sq_whole``, not committed), 38 minutes: SIGNOFF FAIL
+with 28 checks passed, among them ``slack``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``crossings``, ``equiv``, ``gatesim``,
+``drc``, ``lvs``, ``routing``, ``macros``, ``ir``, ``power``, ``bench``
+and ``mutants``; ``frozen``, ``antenna``, ``levels`` and ``faults`` not
+applicable. Two failed, both as this trial had to:
+
+- ``rebuilt``: the copy holds no views (``views/bpm.lef`` and the rest are
+  written by ``make views``, which this trial did not run);
+- ``record``: setup 0.17103 ns against the recorded 0.133 ns, beyond the
+  record's band of 0.0181 ns (the recorded figures are release 1.4's, and
+  a record run of release 1.5 renews them).
+
+Figures of that run at 1105.92 MHz: setup +171.0 ps, hold +6.3 ps (FF),
++16.1 (TT) and +27.8 ps (SS); power 68.78 mW; static IR drop 1.23 percent;
+60,103 placed cells of 10,430.9 um2 (release 1.4: 62,195 and 10,564.7 um2);
+826,900 um of routed wire. Sign-off excerpt::
+
+  PASS  clocks       19 of 19 items passed, 1736 s
+  PASS  gatesim      24 of 24 items passed, 1925 s
+  PASS  drc          3 of 3 items passed, 1943 s
+  PASS  mutants      2 of 2 items passed, 2012 s
+  FAIL  record       18 of 19 items passed, 0 s
+          fail setup_slack_ns: 0.17103, recorded as 0.133 (within 0.0181)
+  SIGNOFF FAIL bpm_square (not signed off): 28 passed; failed: rebuilt,
+  record; not applicable: frozen, antenna, levels, faults
+
+The base's layout and the faster grade had no whole sign-off in this run.
+
