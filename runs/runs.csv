@@ -35,4 +35,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 029,fb725c2 (clean clone),release run of release 1.4 (whole sign-offs of bpm_square and bpm_square_1228 with --release and own checks at both grades),42.6,0,4.4,0,0,62195,10564.7,SIGNOFF PASS for both under the release bars; layout byte-equal to run 28; every own check passed; base layout byte-equal to release 1.3; release 1.4
 030,working tree of fb725c2 with the report of 34a29c4 (run 28 and run 25 layouts),clock-sink report at SS of the derivative and of release 1.3 (make clock-sinks),,,,,,,,clk_half skew 62.1 vs 53.7 ps from the grid SRAM clock lead (registers alone 23.2 vs 21.3 ps); crossing 24.7 vs 19.8 ps from a shorter clk_core tree
 031,working tree of e5096ea with the report of this commit (run 25 and run 29 layouts),hold-cause report at FF and SS on the routed layouts and the tree stage of release 1.3 and the derivative (make hold-causes),,,,,,,,crossing unbuffered -9.1 / -5.4 ps at FF routed; the two-corner session loses 12.5 ps of common-path credit; weight cache skew +3.1 ps not 37
-032,working trees from 6930d2c on (T15: 73167d6 but for comments; T16: the commit that records it),trial layouts of release 1.5 in both outlines to the routed ECO stage; slack and electrical of T15 under all four configurations,33.8,0,6.3,0,,,,T15: hold buffers 1317 (base) and 2049 (square); word register 206 / 139; weight cache 4 / 57; clk_half skew 77.7 ps; base setup at 1228.8 MHz under the +40 ps target
+032,working trees from 6930d2c on (T15: 73167d6 but for comments; T16: the commit that records it),trial layouts of release 1.5 in both outlines to the routed ECO stage; slack and electrical of T15 under all four configurations,33.8,0,6.3,0,,,,T15: hold buffers 1317 (base) and 2049 (square); word register 206 / 139; weight cache 4 / 57; clk_half skew 77.7 ps; base setup at 1228.8 MHz under the +40 ps target in T15 (T16: +55.7); whole sign-off of the derivative: 28 passed, rebuilt and record failed
