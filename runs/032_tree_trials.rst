@@ -244,5 +244,13 @@ Figures of that run at 1105.92 MHz: setup +171.0 ps, hold +6.3 ps (FF),
   SIGNOFF FAIL bpm_square (not signed off): 28 passed; failed: rebuilt,
   record; not applicable: frozen, antenna, levels, faults
 
-The base's layout and the faster grade had no whole sign-off in this run.
+The base's layout (T18, byte-equal to T16) had the same whole sign-off
+under ``bpm`` (``build/signoff/t18_bpm_whole``, 10 cores, 34 minutes):
+SIGNOFF FAIL with 28 checks passed, the same four not applicable, and the
+same two failures, ``rebuilt`` (no views) and ``record`` (setup 0.14615 ns
+against release 1.3's recorded 0.17384 ns, band 0.0181 ns). Its figures at
+1105.92 MHz: setup +146.2 ps, hold +6.9 ps (FF), +15.9 (TT) and +26.2 ps
+(SS); power 68.40 mW; IR drop 1.34 percent; 58,998 placed cells of
+10,320.0 um2 (release 1.3: 61,423 and 10,525.1 um2); 864,772 um of routed
+wire. The faster grades had no whole sign-off in this run.
 
