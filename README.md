@@ -197,11 +197,12 @@ Under way for release 1.5 (issue of this release; specification, section
   cache from 53 to 3 and from 432 to 57 (target 60); clk_half's skew at SS
   76.5 and 77.7 ps, within 80. Sign-off's `slack` and `electrical` alone
   pass at both grades: setup +146.2 / +55.7 ps (base, 1105.92 / 1228.8
-  MHz) and +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps. A whole
-  sign-off of the derivative's layout under `bpm_square` passed 28 checks
-  and failed only `rebuilt` (no views were made for it) and `record`
-  (setup +171.0 ps against release 1.4's recorded +133.0 ps): run 32,
-  section 5. The base and the faster grades had no whole sign-off.
+  MHz) and +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps. Whole
+  sign-offs of both layouts at 1105.92 MHz (`bpm`, `bpm_square`) passed 28
+  checks each and failed only `rebuilt` (no views were made for them) and
+  `record` (setup +146.2 and +171.0 ps against the recorded +173.8 and
+  +133.0 ps of releases 1.3 and 1.4): run 32, section 5. The faster grades
+  had no whole sign-off.
 - Open: setup at 1228.8 MHz swings by tens of ps from one layout to the
   next (T15's base gave +33.8 ps, under the +40 ps target; design review
   K3); the derivative's word register count over 100 (the skew budget of
