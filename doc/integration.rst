@@ -378,7 +378,10 @@ below. No port accepts a transfer while the logic behind it is in reset.
 after it falls at the latest, and words sampled from the fourth ul_clk
 rising edge after it rises pass normally. ``ul_out_data`` holds the last
 valid word, and is undefined until the first valid word has passed after
-power-up. The mapper's ports are not affected by ``ul_rst_n``.
+power-up. After ``ul_rst_n`` it may instead hold a word that was in the second
+stage when the reset took effect, which never leaves with ``ul_out_valid``
+high, until the next valid word passes. The mapper's ports are not affected by
+``ul_rst_n``.
 
 A transfer at the edge at which a port's ready signal falls is lost, and so
 is every transfer accepted before it whose effect has not yet reached the

@@ -165,6 +165,7 @@ Bits   Field        Range
 A beam-weight packet carries a 192-bit vector. The antenna a (0 to 7) takes
 bits 24a+23 to 24a, with I in bits 24a+11 to 24a and Q in bits 24a+23 to
 24a+12, each a signed 12-bit value. The words of the packet are listed below.
+Other bits are reserved and ignored.
 
 ====  =====  ====================================
 Word  Bits   Content
@@ -177,7 +178,8 @@ Word  Bits   Content
 3     63:0   vector bits 191:128
 ====  =====  ====================================
 
-The fields of a register write are listed below.
+The fields of a register write are listed below. Other bits are reserved and
+ignored.
 
 =====  ================
 Bits   Field
@@ -192,10 +194,12 @@ Stream faults are handled as listed below.
 =================================================  =========================================================
 Case                                               Outcome
 =================================================  =========================================================
-type other than 1, 2 or 3                          words dropped up to and including ``cp_eop``, error bit 3
+type other than 1, 2 or 3                          words dropped up to and including ``cp_eop`` or up to the
+                                                   next ``cp_sop``, error bit 3
 ``cp_eop`` before or after the expected last word  packet dropped, error bit 3
 word with ``cp_sop`` = 1 inside an open packet     open packet dropped as too short, error bit 3, and a new
-                                                   packet starts
+                                                   packet starts. Every ``cp_sop`` starts a new packet, also
+                                                   inside a packet that is being dropped.
 word with ``cp_sop`` = 0 while no packet is open   word dropped, error bit 3
 section record with n = 0 or s + n above 273       record dropped, error bit 1
 =================================================  =========================================================
@@ -235,7 +239,7 @@ Once ``eg_valid`` is high, it stays high and ``eg_data`` stays unchanged until
 the word is transferred. With ``eg_ready`` held high, consecutive words of a
 sweep are exactly 2 clk_quarter cycles apart, so the 3,276 words take 6,551
 cycles from the first to the last inclusive. After ``eg_ready`` has been low,
-up to 8 buffered words may leave on consecutive cycles. Between sweeps
+up to 13 words may leave on consecutive cycles. Between sweeps
 ``eg_valid`` is low.
 
 A clk_quarter cycle in which ``eg_strobe`` is high is one strobe, for the
@@ -330,10 +334,15 @@ and ``up_ready`` is low while the ingress buffer is full. No held beat is lost.
 +--------------------------------+--------------------------------------------------+
 
 Each beat is written or dropped whole, and so are the two beats that fill one
-word together. A dropped beat is counted once in ``cp_drop_count`` and never
-changes the grid. In normal operation the beats of a symbol arrive during the
-sweep of the symbol before it, and a beat accepted at least 16 clk_half cycles
-before its own strobe is written, unless that strobe overruns a sweep.
+word together. A beat dropped for want of its section record is dropped
+alone, so the other beat of its word may still be written. A dropped beat is
+counted once in ``cp_drop_count`` and never changes the grid. In normal
+operation the beats of a symbol arrive during the sweep of the symbol before
+it, and a beat accepted at least 16 clk_half cycles before its own strobe is
+written, unless that strobe overruns a sweep. A beat that fills half 0 of a
+word and does not end its section waits for the next beat, and the two beats
+of one word are judged together when the second arrives, so for a pair the
+16-cycle rule applies to its second beat.
 
 9.2 Requests that meet
 ----------------------
@@ -364,7 +373,10 @@ below, or that the order is free.
 +--------------------------------+------------------------------------------------------------+
 | weight write to a beam used by | Held with ``cp_ready`` low until the sweep ends, whatever  |
 | the swept symbol               | the write's own symbol. The swept symbol uses the old      |
-|                                | vector for every PRB.                                      |
+|                                | vector for every PRB. If the remembered sweep that follows |
+|                                | at once is of the write's own symbol and uses the beam,    |
+|                                | the write stays held through that sweep too, which also    |
+|                                | uses the old vector for every PRB.                         |
 +--------------------------------+------------------------------------------------------------+
 | weight write to a beam used by | Held with ``cp_ready`` low until that symbol's sweep ends. |
 | a waiting symbol other than    | That symbol uses the old vector.                           |
@@ -384,9 +396,12 @@ below, or that the order is free.
 +--------------------------------+------------------------------------------------------------+
 | strobe during a sweep          | The strobe is remembered and error bit 0 is set. The sweep |
 | (overrun)                      | in progress finishes and clears its words, and the         |
-|                                | remembered sweep starts at once after it, so its words     |
-|                                | follow with no gap. Whether it takes OUTPUT_SHIFT at its   |
-|                                | strobe or at the start of its sweep is free.               |
+|                                | remembered sweep starts at once after it. With the         |
+|                                | remembered strobe in sequence and ``eg_ready`` high, its   |
+|                                | first word follows the last word of the sweep before by 2  |
+|                                | clk_quarter cycles, as within a sweep. Whether it takes    |
+|                                | OUTPUT_SHIFT at its strobe or at the start of its sweep is |
+|                                | free.                                                      |
 +--------------------------------+------------------------------------------------------------+
 | strobe while another is        | Dropped, error bit 0.                                      |
 | remembered                     |                                                            |
@@ -414,7 +429,10 @@ below, or that the order is free.
 +--------------------------------+------------------------------------------------------------+
 | records taken before the first | When a sweep starts, every slot whose symbol lies behind   |
 | strobe for a symbol that is    | the swept one ((symbol - swept) mod 16 of 8 or more) is    |
-| never swept                    | freed, so the next symbol's records are taken at once.     |
+| never swept                    | freed, so the next symbol's records are taken at once. A   |
+|                                | record that waited for a slot and is stored as a           |
+|                                | remembered sweep starts, in the slot that the sweep before |
+|                                | it freed, is not freed by that start.                      |
 +--------------------------------+------------------------------------------------------------+
 | section record in the first 4  | Order free. It is dropped with error bit 1, or it is       |
 | clk_quarter cycles after its   | stored and used for the PRBs from PRB 2 on.                |
@@ -422,7 +440,9 @@ below, or that the order is free.
 +--------------------------------+------------------------------------------------------------+
 | records of a third symbol      | ``cp_ready`` stays low until a slot frees at the end of a  |
 | while both slots are taken     | sweep. Register writes and weight packets behind the       |
-|                                | record wait with it.                                       |
+|                                | record wait with it. A waiting record whose symbol becomes |
+|                                | the swept or an earlier one is dropped at once with error  |
+|                                | bit 1.                                                     |
 +--------------------------------+------------------------------------------------------------+
 | 33rd record of one symbol      | Dropped, error bit 1.                                      |
 +--------------------------------+------------------------------------------------------------+
@@ -434,8 +454,10 @@ below, or that the order is free.
 C-plane for a symbol must end at least 64 clk_quarter cycles before its
 strobe. A record or weight packet that ends later, but before the strobe, is
 used for the PRBs from PRB 2 on. Its effect on PRBs 0 and 1 is free, and the
-latency bound of section 6 may then be missed. A hold on the stream shows as
-``cp_ready`` low, at any word of a packet.
+latency bound of section 6 may then be missed. A held packet is taken whole,
+and one more word may be taken behind it before ``cp_ready`` falls. That word
+waits and takes effect in stream order, so a hold on the stream shows as
+``cp_ready`` low at any word of a packet.
 
 10 Status outputs
 =================
@@ -445,7 +467,10 @@ late, of an earlier symbol, without a section record, beyond its section or
 outside a section. It saturates at 65,535. ``cp_error`` holds four sticky
 flags. Both outputs change only on clk_quarter edges, follow an event within
 16 clk_quarter cycles, and are cleared by a write of 1 to STATUS_CLEAR or by
-``rst_n``. The flags are listed below.
+``rst_n``. For a dropped beat the event is its drop, which comes after the
+latest of its acceptance, the end of any hold on it or on the beats ahead of
+it and, for a beat that fills half 0 of a word, the acceptance of the next
+beat. The flags are listed below.
 
 ===  ===============  ===========================================================
 Bit  Name             Set by
@@ -467,7 +492,10 @@ Bit  Name             Set by
 The pass-through is three register stages on ul_clk with no backpressure.
 A word sampled at a rising edge with ``ul_in_valid`` high appears on
 ``ul_out_data`` with ``ul_out_valid`` high three ul_clk cycles later. While
-``ul_out_valid`` is low, ``ul_out_data`` holds the last valid word. The data
+``ul_out_valid`` is low, ``ul_out_data`` holds the last valid word. After
+``ul_rst_n`` it may instead hold a word that was in the second stage when the
+reset took effect, which never leaves with ``ul_out_valid`` high, until the
+next valid word passes. The data
 registers are not reset, and ``ul_out_data`` is undefined until the first
 valid word has passed after power-up.
 

@@ -149,7 +149,8 @@ Two beats of one section that fill halves 0 and 1 of a word in that order are
 written together with one write. A lone half is merged by read-modify-write.
 Lone halves occur where a section starts at an odd PRB or ends at an even PRB,
 always in a word 3m+1, and a section that ends at PRB 272 also leaves word 409
-with a lone half 0.
+with a lone half 0. A beat dropped for want of its section record leaves the
+other half of its word to be written alone.
 
 The macros start with random contents. After the core reset the grid banks
 clear all 512 words of every layer, banks a and b in parallel, which takes 256
@@ -199,8 +200,8 @@ written as zero. Writes from the parser and reads of the loader share the
 single port and are arbitrated. A beam-weight write for symbol s and beam b is
 held, with cp_ready low, while b is in the mask of the slot being swept or of
 a waiting slot whose symbol is not s. An earlier symbol that still needs the
-beam therefore keeps it until its own sweep ends. Records of s itself never
-block the write.
+beam therefore keeps it until its own sweep ends. Records of s block the
+write only while s is being swept.
 
 The loader keeps the cache's next bank filled with the four vectors of the
 (symbol, PRB) that the cache asks for. For each layer it takes the entry of
