@@ -259,7 +259,11 @@ source, the C-plane source and the IFFT share. It is not the O-RAN symbol ID.
 The block takes the number from ``eg_symbol`` at every strobe, and a strobe's
 symbol is normally the previous strobe's plus one. A strobe whose symbol is
 not the previous strobe's plus one, modulo 16, is out of sequence. It sets
-error bit 0 and is otherwise taken like any other strobe. The previous strobe
+error bit 0, discards the section records stored before it for every symbol
+other than its own, the previous strobe's and that of the sweep in progress,
+and is otherwise taken like any other strobe. The records of the new count are therefore taken at once, and
+only the sweep of the strobed symbol is left without a defined result. The
+previous strobe
 is the last one sampled since the reset, whether it started a sweep, was
 remembered or was dropped. The first strobe after a reset is never out of
 sequence. Scan shift loads the previous strobe's symbol with chain data, so
@@ -308,6 +312,12 @@ Let S be the symbol of the sweep in progress or, between sweeps, of the last
 sweep. A beat of symbol u has the distance d = (u - S) mod 16. Its outcome is
 listed below. A held beat waits in the ingress, the beats behind it wait too,
 and ``up_ready`` is low while the ingress buffer is full. No held beat is lost.
+
+The distance is first taken in the cycle in which the beat is accepted. A beat
+with d = 8 to 15 then is an earlier beat and is dropped and counted, even
+where a sweep that starts while it waits behind held beats makes its d
+smaller. Any other beat takes d again while it waits, so its outcome follows
+the sweeps that start meanwhile.
 
 +--------------------------------+--------------------------------------------------+
 | Beat of symbol u               | Outcome                                          |
@@ -409,7 +419,13 @@ below, or that the order is free.
 | strobe out of sequence         | Taken as the other rows of this table give, and error bit  |
 | (section 7)                    | 0 is set. A strobe that is ignored sets nothing. If it     |
 |                                | also overruns or is dropped, that is one event and the bit |
-|                                | is set once.                                               |
+|                                | is set once. Section records stored before it are          |
+|                                | discarded, except those of its own symbol, of the previous |
+|                                | strobe's and of the sweep in progress. A                   |
+|                                | record whose last word is transferred at least 4           |
+|                                | clk_quarter cycles before the strobe is discarded, one     |
+|                                | transferred with or after the strobe is kept, and in       |
+|                                | between the outcome is free.                               |
 +--------------------------------+------------------------------------------------------------+
 | strobe during the grid clear   | Remembered without an error, and its sweep starts when the |
 | after a reset                  | clear is done. A second strobe during the clear is dropped |

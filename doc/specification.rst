@@ -177,6 +177,15 @@ free slot, which then holds s. While both slots hold other symbols the parser
 stalls the C-plane stream (cp_ready low). A slot is freed when its symbol's
 sweep ends, which is when the last subcarrier has been issued.
 
+A strobe out of sequence frees every slot except those of its own symbol, of
+the symbol strobed before it and of the sweep in progress. Slots filled in the old count would
+otherwise hold symbols that now lie 1 to 7 ahead of the swept one, stall the
+records of the new count for several symbols and place later beats with stale
+records. The table keeps its own copy of the last strobed symbol on
+clk_quarter from the strobe input register, so it sees every strobe, the
+dropped ones included, and takes no record in the cycle in which it frees the
+slots.
+
 A record is dropped, with error bit 1, in four cases: its slot already holds
 32 entries, its PRB count is 0, its range passes PRB 272, or its symbol is
 earlier than the expected symbol. The expected symbol is the last strobed
@@ -252,6 +261,14 @@ while d is 1 to 7, until its entry arrives. It is dropped and counted once d
 is 0 or 8 to 15. Distances 8 to 15 stand for symbols before the swept one, so
 a stray beat of an old symbol is dropped at once instead of blocking the port
 until the count wraps.
+
+The ingress takes d when it accepts a beat and marks a beat with d = 8 to 15
+as earlier. The mark travels with the beat through the entry stage and the
+head, where it counts as d = 8 to 15 whatever ``swept_symbol`` has become.
+This matters when the beat waits behind a held beat: the sweep that releases
+the held beat would otherwise give the stray beat d = 1 to 7 and hold it, and
+every beat behind it, for up to seven symbols. A beat without the mark is
+judged on the current ``swept_symbol`` at the entry stage and at the grant.
 
 The read and the clear of word w take two consecutive clk_half cycles on all
 four layer ports. A sweep read waits while any read-modify-write is in flight

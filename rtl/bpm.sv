@@ -141,6 +141,9 @@ module bpm
   logic [11:0]                      beat_section;
   logic [SYMBOL_BITS-1:0]           beat_symbol;
   logic [9:0]                       beat_index;
+  logic                             beat_earlier;
+  logic                             swept_valid;
+  logic [SYMBOL_BITS-1:0]           swept_symbol;
   logic                             framing_drop;
   logic                             framing_error;
   logic [SYMBOL_BITS-1:0]           lookup_symbol;
@@ -175,6 +178,8 @@ module bpm
     .up_section    (up_section),
     .up_symbol     (up_symbol),
     .uplane_open   (uplane_open),
+    .swept_valid   (swept_valid),
+    .swept_symbol  (swept_symbol),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
@@ -184,6 +189,7 @@ module bpm
     .beat_section  (beat_section),
     .beat_symbol   (beat_symbol),
     .beat_index    (beat_index),
+    .beat_earlier  (beat_earlier),
     .framing_drop  (framing_drop),
     .framing_error (framing_error)
   );
@@ -201,7 +207,10 @@ module bpm
     .beat_section     (beat_section),
     .beat_symbol      (beat_symbol),
     .beat_index       (beat_index),
+    .beat_earlier     (beat_earlier),
     .uplane_open      (uplane_open),
+    .swept_valid      (swept_valid),
+    .swept_symbol     (swept_symbol),
     .lookup_symbol    (lookup_symbol),
     .lookup_layer     (lookup_layer),
     .lookup_section   (lookup_section),
@@ -453,6 +462,8 @@ module bpm
     .record_beam         (record_beam),
     .record_error        (record_error),
     .record_stored       (record_stored),
+    .strobe_toggle       (strobe_toggle),
+    .strobe_symbol       (strobe_symbol),
     .sweep_active        (sweep_active),
     .sweep_symbol_active (sweep_symbol_active),
     .expected_valid      (expected_valid),

@@ -19,6 +19,8 @@ module bpm_ingress
   input  logic [SYMBOL_BITS-1:0] up_symbol,
 
   input  logic                   uplane_open,
+  input  logic                   swept_valid,
+  input  logic [SYMBOL_BITS-1:0] swept_symbol,
   output logic                   beat_valid,
   input  logic                   beat_ready,
   output logic [BEAT_BITS-1:0]   beat_data,
@@ -28,6 +30,7 @@ module bpm_ingress
   output logic [11:0]            beat_section,
   output logic [SYMBOL_BITS-1:0] beat_symbol,
   output logic [9:0]             beat_index,
+  output logic                   beat_earlier,
 
   output logic                   framing_drop,
   output logic                   framing_error
@@ -40,6 +43,7 @@ module bpm_ingress
     logic [11:0]            section;
     logic [SYMBOL_BITS-1:0] symbol;
     logic [9:0]             index;
+    logic                   earlier;
     logic [BEAT_BITS-1:0]   data;
   } beat_t;
 
@@ -55,6 +59,7 @@ module bpm_ingress
   logic [11:0]            section_id;
   logic [SYMBOL_BITS-1:0] section_symbol;
   logic [9:0]             next_index;
+  logic [SYMBOL_BITS-1:0] distance;
   beat_t                  incoming;
 
   assign accept = up_valid && up_ready;
@@ -98,6 +103,11 @@ module bpm_ingress
   assign incoming.symbol  = up_sop ? up_symbol : section_symbol;
   assign incoming.index   = up_sop ? 10'd0 : next_index;
   assign incoming.data    = up_data;
+
+  // A beat of an earlier symbol is marked at the port, so that a sweep that
+  // starts while it waits behind a held beat cannot make it a later one
+  assign distance         = incoming.symbol - swept_symbol;
+  assign incoming.earlier = swept_valid && distance[SYMBOL_BITS-1];
 
   // ==========================================================================
   // Skid buffer
@@ -143,6 +153,7 @@ module bpm_ingress
   assign beat_section = outgoing.section;
   assign beat_symbol  = outgoing.symbol;
   assign beat_index   = outgoing.index;
+  assign beat_earlier = outgoing.earlier;
 
   // ==========================================================================
   // Framing pulses

@@ -18,7 +18,10 @@ module bpm_scatter
   input  logic [11:0]                      beat_section,
   input  logic [SYMBOL_BITS-1:0]           beat_symbol,
   input  logic [9:0]                       beat_index,
+  input  logic                             beat_earlier,
   output logic                             uplane_open,
+  output logic                             swept_valid,
+  output logic [SYMBOL_BITS-1:0]           swept_symbol,
 
   output logic [SYMBOL_BITS-1:0]           lookup_symbol,
   output logic [1:0]                       lookup_layer,
@@ -48,8 +51,6 @@ module bpm_scatter
   // ==========================================================================
   // Arbiter state and sweep requests
   // ==========================================================================
-  logic                   swept_valid;
-  logic [SYMBOL_BITS-1:0] swept_symbol;
   logic [8:0]             pointer;
   logic                   request_seen;
   logic                   request_served;
@@ -129,6 +130,7 @@ module bpm_scatter
   logic [11:0]            entry_section;
   logic [SYMBOL_BITS-1:0] entry_symbol;
   logic [9:0]             entry_index;
+  logic                   entry_earlier;
   logic                   table_found;
   logic [8:0]             table_start;
   logic [8:0]             table_count;
@@ -165,7 +167,7 @@ module bpm_scatter
 
   // Missing section: hold while the entry can still arrive
   assign entry_distance = entry_symbol - swept_symbol;
-  assign entry_wait     = !swept_valid || (entry_distance != 4'd0 && !entry_distance[3]);
+  assign entry_wait     = !swept_valid || (entry_distance != 4'd0 && !entry_distance[3] && !entry_earlier);
 
   // The lookup register answers for the previous key, so a section's first
   // beat waits one cycle in the entry stage
@@ -194,6 +196,7 @@ module bpm_scatter
       entry_section <= beat_section;
       entry_symbol  <= beat_symbol;
       entry_index   <= beat_index;
+      entry_earlier <= beat_earlier;
     end
   end
 
@@ -208,6 +211,7 @@ module bpm_scatter
   logic                   placed_beyond;
   logic [1:0]             placed_layer;
   logic [SYMBOL_BITS-1:0] placed_symbol;
+  logic                   placed_earlier;
   logic [8:0]             placed_word;
   logic                   placed_half;
   logic                   placed_consume;
@@ -216,6 +220,7 @@ module bpm_scatter
   logic [BEAT_BITS-1:0]   lower_data;
   logic [1:0]             lower_layer;
   logic [SYMBOL_BITS-1:0] lower_symbol;
+  logic                   lower_earlier;
   logic [8:0]             lower_word;
   logic                   lower_load;
   logic                   lower_consume;
@@ -238,6 +243,7 @@ module bpm_scatter
       placed_beyond  <= table_found && entry_beyond;
       placed_layer   <= entry_layer;
       placed_symbol  <= entry_symbol;
+      placed_earlier <= entry_earlier;
       placed_word    <= quarter[9:1];
       placed_half    <= quarter[0];
     end
@@ -256,10 +262,11 @@ module bpm_scatter
 
   always_ff @(posedge clk_half) begin
     if (lower_load) begin
-      lower_data   <= placed_data;
-      lower_layer  <= placed_layer;
-      lower_symbol <= placed_symbol;
-      lower_word   <= placed_word;
+      lower_data    <= placed_data;
+      lower_layer   <= placed_layer;
+      lower_symbol  <= placed_symbol;
+      lower_earlier <= placed_earlier;
+      lower_word    <= placed_word;
     end
   end
 
@@ -274,6 +281,7 @@ module bpm_scatter
   logic [8:0]             head_word;
   logic [1:0]             head_layer;
   logic [SYMBOL_BITS-1:0] head_symbol;
+  logic                   head_earlier;
   logic                   head_half;
   logic [HALF_BITS-1:0]   head_beat;
   logic                   discard_placed;
@@ -287,11 +295,14 @@ module bpm_scatter
   assign head_valid       = head_from_lower || head_from_placed;
   assign head_full        = partner;
 
-  assign head_word   = lower_valid ? lower_word : placed_word;
-  assign head_layer  = lower_valid ? lower_layer : placed_layer;
-  assign head_symbol = lower_valid ? lower_symbol : placed_symbol;
-  assign head_half   = !lower_valid && placed_half;
-  assign head_beat   = lower_valid ? lower_data : placed_data;
+  assign head_word    = lower_valid ? lower_word : placed_word;
+  assign head_layer   = lower_valid ? lower_layer : placed_layer;
+  assign head_symbol  = lower_valid ? lower_symbol : placed_symbol;
+  assign head_half    = !lower_valid && placed_half;
+  assign head_beat    = lower_valid ? lower_data : placed_data;
+
+  // A pair is earlier if either beat was earlier at the port
+  assign head_earlier = lower_valid ? lower_earlier || (partner && placed_earlier) : placed_earlier;
 
   // ==========================================================================
   // Grant decision
@@ -310,8 +321,8 @@ module bpm_scatter
 
   assign distance      = head_symbol - swept_symbol;
   assign ahead         = head_word >= pointer;
-  assign write_allowed = swept_valid && ((distance == 4'd0 && ahead) || (distance == 4'd1 && !ahead));
-  assign late          = swept_valid && ((distance == 4'd0 && !ahead) || distance[3]);
+  assign write_allowed = swept_valid && !head_earlier && ((distance == 4'd0 && ahead) || (distance == 4'd1 && !ahead));
+  assign late          = swept_valid && ((distance == 4'd0 && !ahead) || distance[3] || head_earlier);
 
   // The sweep has the ports first. The cycle after a pair is dropped carries
   // its second drop pulse, so no access is granted in it.

@@ -21,6 +21,10 @@ module bpm_section_table
   output logic                   record_error,
   output logic                   record_stored,
 
+  // Strobe input register
+  input  logic                   strobe_toggle,
+  input  logic [SYMBOL_BITS-1:0] strobe_symbol,
+
   // Sweep state (clk_core)
   input  logic                   sweep_active,
   input  logic [SYMBOL_BITS-1:0] sweep_symbol_active,
@@ -89,6 +93,39 @@ module bpm_section_table
   assign sweep_start = active_sample && !active_previous;
 
   // ==========================================================================
+  // Strobe sequence
+  // ==========================================================================
+  // Slots filled in the count before a strobe out of sequence would otherwise
+  // stay until their symbols come round again, and hold off the records of the
+  // new count. Every strobe is seen here, the dropped ones included.
+
+  logic                   strobe_seen;
+  logic                   strobe_taken;
+  logic                   strobe_known;
+  logic [SYMBOL_BITS-1:0] strobe_last;
+  logic                   strobe_jump;
+
+  always_ff @(posedge clk_quarter) begin
+    if (quarter_reset) begin
+      strobe_seen  <= 1'b0;
+      strobe_known <= 1'b0;
+    end
+    else begin
+      strobe_seen  <= strobe_toggle;
+      strobe_known <= strobe_known || strobe_taken;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (strobe_taken) begin
+      strobe_last <= strobe_symbol;
+    end
+  end
+
+  assign strobe_taken = strobe_toggle != strobe_seen;
+  assign strobe_jump  = strobe_taken && strobe_known && strobe_symbol != strobe_last + 4'd1;
+
+  // ==========================================================================
   // Slots
   // ==========================================================================
   // A slot's entries form a shift register clocked only when a record enters
@@ -123,7 +160,11 @@ module bpm_section_table
 
   // A slot is freed when its sweep ends. A slot whose symbol lies behind a
   // sweep that starts is freed then too, because records taken before the
-  // first strobe after reset may name a symbol that is never swept.
+  // first strobe after reset may name a symbol that is never swept. A strobe
+  // out of sequence frees every slot but those of its own symbol, of the
+  // symbol strobed before it and of the sweep in progress.
+  logic [SLOTS-1:0] slot_stale;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_state
     assign slot_used[slot]  = entry_valid[slot][0];
     assign slot_full[slot]  = entry_valid[slot][ENTRIES-1];
@@ -131,14 +172,17 @@ module bpm_section_table
     assign slot_swept[slot] = slot_used[slot] && active_sample && slot_symbol[slot] == symbol_sample;
     assign slot_distance[slot] = slot_symbol[slot] - symbol_sample;
     assign slot_behind[slot]   = sweep_start && slot_used[slot] && slot_distance[slot][SYMBOL_BITS-1];
-    assign slot_clear[slot]    = quarter_reset || slot_behind[slot] || (sweep_end && slot_used[slot] && slot_symbol[slot] == swept_symbol);
+    assign slot_stale[slot]    = strobe_jump && slot_used[slot] && !slot_swept[slot]
+                                 && slot_symbol[slot] != strobe_symbol && slot_symbol[slot] != strobe_last;
+    assign slot_clear[slot]    = quarter_reset || slot_behind[slot] || slot_stale[slot]
+                                 || (sweep_end && slot_used[slot] && slot_symbol[slot] == swept_symbol);
   end
 
   // ==========================================================================
   // Record placement
   // ==========================================================================
   // A record goes to the slot of its symbol, else to a free slot. It waits
-  // while neither exists, and in the cycle that frees a slot. A record for a
+  // while neither exists, and in a cycle that frees a slot. A record for a
   // symbol at least eight behind the expected one (the swept symbol included)
   // is late and dropped, so it can never hold a slot until the count wraps.
 
@@ -156,7 +200,7 @@ module bpm_section_table
   assign record_distance = record_symbol - expected_symbol_sample;
   assign record_late     = expected_sample && record_distance[SYMBOL_BITS-1];
   assign target_full     = |(slot_target & slot_full);
-  assign record_ready    = !sweep_end && (record_late || slot_target != '0);
+  assign record_ready    = !sweep_end && !strobe_jump && (record_late || slot_target != '0);
   assign record_take     = record_valid && record_ready && !record_late && !target_full;
   assign record_stored   = record_take;
   assign slot_insert     = record_take ? slot_target : '0;

@@ -79,7 +79,7 @@ bench: $(BENCH_EXE)
 # a wrong expectation, as it would meet a wrong design. The named run must
 # then fail.
 SELFTEST_DIR    := $(BENCH_DIR)/selftest
-SELFTEST_FAULTS := rounding passthrough drops phases hold upready cpready weights
+SELFTEST_FAULTS := rounding passthrough drops phases hold upready cpready weights slots
 
 fault_rounding_file    := model/bpm_model_pkg.sv
 fault_rounding_sed     := s/<<< (shift - 1)/<<< shift/
@@ -105,6 +105,9 @@ fault_cpready_run      := resets
 fault_weights_file     := tb/bpm_tb_model.svh
 fault_weights_sed      := s/frozen\[other\]\[beam\]        = 1.b1;/frozen[other][beam] = frozen[other][beam];/
 fault_weights_run      := beams
+fault_slots_file       := tb/bpm_tb_model.svh
+fault_slots_sed        := s/discard_other_slots(symbol, previous_symbol);//
+fault_slots_run        := sequence
 
 .PHONY: bench-selftest
 bench-selftest: $(SELFTEST_FAULTS:%=$(SELFTEST_DIR)/%.result)
