@@ -149,31 +149,31 @@ signoff: eco views
 	exit $$status
 
 # ============================================================================
-# Release 1.3's layout from this main
+# The base outline's layout from this main
 # ============================================================================
-# The derivative's release is made from a main that still builds release
-# 1.3's layout byte for byte: make check-base-layout builds the base outline
-# to its final DEF and compares its sha256 with that of a clean build of
-# release 1.3 (commit 36c9267, runs 24 and 25). The fault run compares a
-# copy with one coordinate changed.
-RELEASE_13_DEF        := build/bpm/$(FINAL_STAGE).def
-RELEASE_13_DEF_SHA256 := 8839a4ca19ec8d9e67615f2df7537020b790e5e0c9a9a96bbc05ac0f0737941e
+# The derivative is signed off from a main that still builds the base's
+# layout byte for byte: make check-base-layout builds the base outline to its
+# final DEF and compares its sha256 with that of the base's layout of release
+# 1.5 at the default threads (run 033). The fault run compares a copy with
+# one coordinate changed.
+BASE_DEF        := build/bpm/$(FINAL_STAGE).def
+BASE_DEF_SHA256 := fd0b6fcc63e4611ad2ead50d09349a653f0d0ee22c2504177b8f5b8c0bb8416f
 BASE_LAYOUT_DIR       := build/checks/base_layout
 
-compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(RELEASE_13_DEF_SHA256)
+compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(BASE_DEF_SHA256)
 
 .PHONY: check-base-layout check-base-layout-fault
 check-base-layout:
 	@$(MAKE) --no-print-directory OUTLINE=base eco
-	@$(call compare_base_def,$(RELEASE_13_DEF)) \
-	  || (echo "FAIL base layout: $(RELEASE_13_DEF) differs from release 1.3's final DEF"; exit 1)
-	@echo "PASS base layout: $(RELEASE_13_DEF) equals release 1.3's final DEF (sha256 $(RELEASE_13_DEF_SHA256))"
+	@$(call compare_base_def,$(BASE_DEF)) \
+	  || (echo "FAIL base layout: $(BASE_DEF) differs from the base's layout of release 1.5"; exit 1)
+	@echo "PASS base layout: $(BASE_DEF) equals the base's layout of release 1.5 (sha256 $(BASE_DEF_SHA256))"
 
 check-base-layout-fault: check-base-layout
 	@mkdir -p $(BASE_LAYOUT_DIR)
 	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1} {print}' \
-	  $(RELEASE_13_DEF) > $(BASE_LAYOUT_DIR)/fault.def
-	@if cmp -s $(RELEASE_13_DEF) $(BASE_LAYOUT_DIR)/fault.def; then echo "fault: no cell moved"; exit 1; fi
+	  $(BASE_DEF) > $(BASE_LAYOUT_DIR)/fault.def
+	@if cmp -s $(BASE_DEF) $(BASE_LAYOUT_DIR)/fault.def; then echo "fault: no cell moved"; exit 1; fi
 	@if $(call compare_base_def,$(BASE_LAYOUT_DIR)/fault.def); then \
 	  echo "fault: the layout comparison passed a moved cell"; exit 1; fi
 	@echo "fault: the moved cell was caught"

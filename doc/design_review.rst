@@ -639,10 +639,13 @@ K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        of ends that met the margin (516 of them once the crossing was timed
        at one corner, run 32) was found on the first trial. Its fault run
        stops on ideal clocks.
-K3     Open. Sign-off at 1228.8 MHz (``slack`` only, run 32): +55.7 ps on
-       the base's T16 and +80.6 ps on the derivative's T15, over the +40 ps
-       target, but +33.8 ps on the base's T15, so a new layout can miss it;
-       the classes that the offsets alter keep over 330 ps of setup at the
-       tree stage before and after them (run 32, section 3). The path tables
-       of release 1.5 wait for its record run.
+K3     Sign-off at 1228.8 MHz (``slack`` only, run 32): +55.7 ps on the
+       base's T16 and +80.6 ps on the derivative's T15, but +33.8 ps on the
+       base's T15; the layouts of the mended RTL gave +31.0 and +32.8 ps
+       with the flow's setup margin of 10 ps (run 33, section 1), under the
+       target. With a margin of 45 ps at every repair they give +84.8 ps
+       (base) and +63.8 ps (square), with hold +6.5 and +4.8 ps (run 33,
+       section 2). The classes that the offsets alter keep over 330 ps of
+       setup at the tree stage before and after them (run 32, section 3).
+       The path tables of release 1.5 wait for its record runs.
 =====  ==========================================================================

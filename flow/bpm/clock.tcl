@@ -570,8 +570,11 @@ proc delay_capture_gates {} {
 # those whose arrival with the chain's guessed delay lands nearest it first,
 # at most branch_tries of them; each is timed and taken back, and the best
 # is kept if it comes nearer the target than the pin's present net. MEASURE
-# is a command that gives the figure to bring to its aim.
-set branch_span        200.0
+# is a command that gives the figure to bring to its aim. The span keeps
+# chains to about three buffers: a five-buffer chain from the clk_half root
+# routed 45 ps earlier than its estimate and put that SRAM pin 112.6 ps
+# ahead of the domain's latest register (run 033).
+set branch_span        120.0
 set branch_least       5.0
 set branch_tries       10
 set branch_spacing     30.0

@@ -135,9 +135,12 @@ set test_clocks        {scan_clk scan_half scan_quarter}
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Setup is repaired at the slow corner and hold at the fast one, with both
-# loaded, and each keeps a margin against the extracted timing to come.
-set setup_margin 10
+# Setup is repaired at the slow corner in a session with both corners loaded
+# and hold in a session of the fast corner alone. Each keeps a margin against
+# the extracted timing to come. The setup margin is wide because one layout
+# serves both grades at the faster grade's periods, and its worst setup
+# should stay 40 ps clear there at sign-off.
+set setup_margin 45
 set hold_margin  5
 # The routed ECO stage aims hold 10 ps high, since the sign-off's extraction
 # put the SRAM write-data ends 6.4 ps below the flow's at FF (run 23), and
