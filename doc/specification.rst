@@ -1126,8 +1126,9 @@ notes (section 14) and the README, each with the run that made it.
 
 Release 1.5 meets hold at the 1,024-bit crossing, the weight cache and the
 SRAM inputs by the clock tree rather than by padding, in both outlines. The
-RTL, netlist, constraints, testbench, pins, outlines and power grid are
-release 1.4's. The causes come from a measurement before any change
+constraints, pins, outlines and power grid are release 1.4's. The RTL
+carries the mend of sections 5 and 6 (the earlier mark of a U-plane beat
+and the slots freed at a strobe out of sequence), so the netlist is new. The causes come from a measurement before any change
 (run 31): at sign-off the unbuffered crossing misses hold at FF by at most
 9.1 ps (base) and 5.4 ps (square), with its mean skew within 2.2 ps of
 zero, and the flow padded it because its sessions loaded both corners,
@@ -1139,6 +1140,13 @@ padded ends that met its margin.
 Hold repair. The tree stage's hold repair and the routed ECO's run in
 sessions of the fast corner alone, as sign-off times hold, and pad only the
 ends under their margins (5 and 10 ps, unchanged).
+
+Setup repair. Every setup repair (tree stage, global route, routed ECO)
+keeps a margin of 45 ps at the faster grade's periods, which the flow
+times: the target of 40 ps at 1228.8 MHz and the 5 ps by which the flow's
+extraction read the worst end below sign-off's (run 33). With 10 ps the
+repair stopped short of the target and setup at 1228.8 MHz varied from
++31.0 to +55.7 ps between layouts.
 
 The crossing. The offset is taken where the 80 ps skew budgets at SS leave
 room:
@@ -1175,7 +1183,10 @@ The SRAM clocks. Each SRAM clock pin is brought to lead the mean arrival at
 its write registers by 34 ps at SS at the tree stage's estimate, a lead
 above that counting three times one below it; where no move onto a nearby
 net reaches within 5 ps, the macro gets a branch of its own, a chain of
-leaf buffers 30 um apart from an earlier net of its domain. The aim lies
+leaf buffers 30 um apart from an earlier net of its domain, at most 120 ps
+before its target, so that a chain has about three buffers. A five-buffer
+chain from the clk_half root routed 45 ps earlier than its estimate
+(run 33). The aim lies
 below the plan's 40 ps because routing brings a long branch 5 to 21 ps
 earlier than the estimate and the capture offset needs the room in
 clk_half's skew. Targets: every lead within 30 to 50 ps at SS, or its

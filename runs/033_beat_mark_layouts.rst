@@ -109,9 +109,47 @@ clk_half skew, crossing skew (SS)           73.7 / 65.7 ps    78.0 / 48.9 ps
 clock check at SS and FF                    PASS              PASS
 ==========================================  ================  ================
 
-4 Not run
+4 Whole sign-off of the base
+============================
+
+``make signoff-run`` (the whole sign-off of ``bpm`` at 1105.92 MHz, 8
+cores, beside a 4-core sign-off of the derivative for its last half hour)
+on the base's layout of section 3 with its views committed (bb74f75) and
+the record of release 1.3 in ``runs/signoff.csv``::
+
+    SIGNOFF PASS bpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 91 minutes. ``rebuilt`` passed 4 of 4 against the renewed views and
+``record`` 19 of 19 against release 1.3's record; ``mutants`` kept
+survivor 90 as before. Its figures:
+
+======================================  ==================
+Figure                                  bpm
+======================================  ==================
+setup, both modes, SS                   +172.7 ps
+hold, both modes, FF                    +3.7 ps
+static IR drop, worse rail              1.44 %
+workload power (macros 49.7 mW)         69.27 mW
+placed instances, cell area             61,508, 10,637 um2
+routed wire                             866,951 um
+synthesized cells                       52,114
+======================================  ==================
+
+``make breakdown`` on it counts 1,953 hold buffers in the final layout
+(chains by end sink: 684 before grid_capture registers, the core word
+register and the capture registers together, 366 before ingress registers,
+279 before scan inputs, 172 before weight store registers, 8 before the
+weight cache). ``make hold-causes`` at FF gives the crossing's unbuffered
+slack from -4.7 to +47.5 ps, mean +15.1, with 60 ends below 0 and 223
+below the 5 ps margin; the tree stage's estimate had put the word
+register's fan-out at -3.7 ps. The crossing thus keeps far more than the
+target of 100 buffers, and its count was not split from the capture
+registers' in this run.
+
+5 Not run
 =========
 
-No whole sign-off, own check or view comparison was run on these layouts
-here; the record runs judge them. The hold buffers by class (core word
-register, weight cache) come from ``make breakdown`` after those runs.
+The own checks, the faster grade's whole sign-off and the path tables were
+not run on these layouts; the record runs make them. The derivative's
+whole sign-off was started beside the base's; see the README for whether
+it finished.

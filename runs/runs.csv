@@ -36,3 +36,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 030,working tree of fb725c2 with the report of 34a29c4 (run 28 and run 25 layouts),clock-sink report at SS of the derivative and of release 1.3 (make clock-sinks),,,,,,,,clk_half skew 62.1 vs 53.7 ps from the grid SRAM clock lead (registers alone 23.2 vs 21.3 ps); crossing 24.7 vs 19.8 ps from a shorter clk_core tree
 031,working tree of e5096ea with the report of this commit (run 25 and run 29 layouts),hold-cause report at FF and SS on the routed layouts and the tree stage of release 1.3 and the derivative (make hold-causes),,,,,,,,crossing unbuffered -9.1 / -5.4 ps at FF routed; the two-corner session loses 12.5 ps of common-path credit; weight cache skew +3.1 ps not 37
 032,working trees from 6930d2c on (T15: 73167d6 but for comments; T16: the commit that records it),trial layouts of release 1.5 in both outlines to the routed ECO stage; slack and electrical of T15 under all four configurations,33.8,0,6.3,0,,,,T15: hold buffers 1317 (base) and 2049 (square); word register 206 / 139; weight cache 4 / 57; clk_half skew 77.7 ps; base setup at 1228.8 MHz under the +40 ps target in T15 (T16: +55.7); whole sign-off of the derivative: 28 passed, rebuilt and record failed
+033,d13f609 with the flow of bb74f75 (first layouts: 3f37c78's flow),layouts of the mended RTL in both outlines to the routed ECO; slack and electrical of all four configurations; clock checks,68.9,0,3.7,0,,,,setup margin 10 ps gave +31.0 / +32.8 ps at 1228.8 MHz; 45 ps gives +82.3 (base) / +68.9 (square); a five-buffer SRAM branch put clk_half skew at 112.6 ps until branches were kept within 120 ps (73.7 / 78.0 ps); hold buffers 1811 / 3473

@@ -49,16 +49,18 @@ empty (`git clone`, `git checkout COMMIT`, then the command):
 | 1.1 | e04dbc7 | base | `make signoff RELEASE=1` | 15, 16 |
 | 1.0 | babde37 | base | `make signoff RELEASE=1` | 12, 13 |
 
-On this main, release 1.5 (hold met by the clock tree in both outlines,
-specification, section 18) is under way and not declared: from commit
-73167d6 on, the flow's hold stages and clock tree differ, so `make signoff`
-and `make signoff OUTLINE=square` build new layouts of both outlines, which
-no whole sign-off has judged yet, and `make check-base-layout`, which
-compares the base's final DEF with release 1.3's (sha256 8839a4ca...),
-fails on this main until release 1.5 is declared and the check takes its
-layout. Releases 1.3 and 1.4 are rebuilt from their commits as the table
-above says. The figures below are those of releases 1.3 and 1.4; the trial
-layouts of release 1.5 are in `runs/032`.
+On this main, release 1.5 is under way and not declared. It carries the
+clock tree that meets hold by offsets (specification, section 18) and an
+RTL mend (d13f609): a U-plane beat that is earlier when the ingress takes
+it is dropped wherever it waits, and a strobe out of sequence frees the
+section slots of the old count (interface specification, sections 7 and
+9.1). The mended RTL is a new netlist, so `make signoff` and
+`make signoff OUTLINE=square` on this main build new layouts of both
+outlines (run 33), which no record or release run has judged yet. `make
+check-base-layout` compares the base's final DEF with run 33's (sha256
+fd0b6fcc...). Releases 1.3 and 1.4 are rebuilt from their commits as the
+table above says. The table below gives the figures of releases 1.3 and
+1.4; those of the new layouts are listed under Status.
 
 Every figure of release 1.3 below comes from its record run, run 24 (its
 release run 25 gave the same), and every figure of the derivative from its
@@ -171,54 +173,49 @@ W1 and W3) on both outlines; the derivative's abstract held to release
 CI for both outlines; the integration notes' section 14; runs 26 and 27,
 the record run (run 28) and the release run (run 29).
 
-Under way for release 1.5 (issue of this release; specification, section
-18; design review rows K1 to K3):
+Under way for release 1.5 (specification, section 18; design review rows
+K1 to K3):
 
 - Done: the measurement before any change (`make hold-causes`, run 31,
-  design review K2): at sign-off the unbuffered crossing misses hold at FF
-  by at most 9.1 ps (base) and 5.4 ps (square) with a mean skew within
-  2.2 ps of zero, and the flow padded it because its two-corner sessions
-  took 12.5 ps of common-path credit off it, because of the derivative's
-  estimate, and because the tree stage's repair padded ends that met its
-  margin. Run 28's "gated branch 37 ps late" at the weight cache was a
-  derated path figure; without derate its skew is +3.1 ps.
-- Done in the flow: hold repair in sessions of the fast corner alone
-  (`flow/stages/5_hold.tcl`, and the routed ECO in three sessions), padding
-  only misses; a capture delay gate by gate within clk_half's skew, trimmed
-  on the routed wires; word leaves onto earlier nearby nets; faster weight
-  cache gates on the same nets; SRAM clock branches of their own.
-- Trials (run 32, flow figures, not signed off as a whole), with the
-  scripts of this tree: the base's trial T16 and the derivative's T15,
-  which `make eco` and `make OUTLINE=square eco` on this tree rebuild byte
-  for byte at the default threads.
-  Hold buffers fall from 3,795 to 1,255 (base) and from 4,297 to 2,049
-  (square); before the core word register from 1,316 to 80 and from 1,234
-  to 139, the derivative's short of the target of 100; before the weight
-  cache from 53 to 3 and from 432 to 57 (target 60); clk_half's skew at SS
-  76.5 and 77.7 ps, within 80. Sign-off's `slack` and `electrical` alone
-  pass at both grades: setup +146.2 / +55.7 ps (base, 1105.92 / 1228.8
-  MHz) and +171.0 / +80.6 ps (square), hold +6.9 and +6.3 ps. Whole
-  sign-offs of both layouts at 1105.92 MHz (`bpm`, `bpm_square`) passed 28
-  checks each and failed only `rebuilt` (no views were made for them) and
-  `record` (setup +146.2 and +171.0 ps against the recorded +173.8 and
-  +133.0 ps of releases 1.3 and 1.4): run 32, section 5. The faster grades
-  had no whole sign-off.
-- Open: setup at 1228.8 MHz swings by tens of ps from one layout to the
-  next (T15's base gave +33.8 ps, under the +40 ps target; design review
-  K3); the derivative's word register count over 100 (the skew budget of
-  clk_half and the two-leaf bound on its word side limit the offset); SRAM
-  leads under 30 ps (base layer 0 at 28.6 and 29.2 ps, the derivative's
-  layer 0 bank a, layer 1 and weight store at 13.5 to 28.8 ps),
-  since the estimate and the routing of long branches disagree by up to
-  21 ps; the U-plane port budgets count from the mean register arrival of all clk_half
-  registers, offset group included, as the unchanged constraints say, so
-  the reference moves: in T15 the mean clk_half arrival at SS rose from
-  301.0 to 311.9 ps (base) and from 294.2 to 305.1 ps (square) in the
-  flow's reports, more than the capture group's share, because the SRAM
-  branches load the upper clk_half nets (clk_core's mean moved by -1.7 and
-  +0.7 ps); the record and release runs of both outlines, the renewed
-  views, path tables and integration notes, and the macro-clock and
-  hold-class figures of `make signoff` on the new layouts.
+  design review K2); hold repair in sessions of the fast corner alone,
+  padding only misses; a capture delay gate by gate within clk_half's
+  skew, trimmed on the routed wires; word leaves onto earlier nearby nets;
+  faster weight cache gates on the same nets; SRAM clock branches of their
+  own, from nets at most 120 ps before their target (run 32, run 33).
+- Done: the RTL mend of d13f609 with its tests in the holdoff, sequence and
+  overrun runs of the testbench, each seen to fail on the RTL before it,
+  and a bench fault that takes the model's slot rule out.
+  `signoff run signoff/bpm.toml --only lock,design,bench,coverage,mutants`
+  on bb74f75 passed (survivor 90 as before).
+- Done: setup repaired to 45 ps at every stage, since one layout serves
+  both grades and 10 ps left 1228.8 MHz at +31.0 and +32.8 ps (run 33,
+  design review K3).
+- Layouts of this main (run 33, bb74f75; sign-off `slack` and
+  `electrical` only, clock check at SS and FF): base fd0b6fcc... and square
+  e2ae9740... from `make eco` at the default threads (a rebuild on a
+  clean clone, byte for byte, is left to the record runs). Setup at 1228.8 MHz +82.3 ps (base) and +68.9 ps (square), hold
+  +3.7 and +5.7 ps; clk_half skew 73.7 and 78.0 ps, crossing skew 65.7
+  and 48.9 ps, within 80; the tree stage and the routed ECO padded 1,811
+  (base) and 3,473 (square) ends. The base's whole sign-off at 1105.92 MHz
+  (`make signoff-run` on bb74f75's layout and views) gave SIGNOFF PASS, 30
+  checks passed, `rebuilt` and `record` among them: setup +172.7 ps, hold
+  +3.7 ps, IR 1.44 %, power 69.27 mW, 61,508 placed instances. Its
+  breakdown counts 1,953 hold buffers (release 1.3: 3,795), of which 684
+  before the grid_capture registers (the core word register and the
+  capture registers), so the crossing keeps far more than the target of
+  100, and 8 before the weight cache (target 60); run 33, section 4.
+  Pictures: `runs/033_bpm_layout.png`, `runs/033_bpm_square_layout.png`
+  and the divided clock trees beside them.
+- Open: the record runs (`make signoff RECORD=1`, `make signoff
+  OUTLINE=square RECORD=1` on clean clones) and the release runs of both
+  outlines, with the renewed path tables, integration notes and the hold
+  buffers by class in the derivative; the crossing's padding, back above
+  the target of 100 in the base with the new netlist's placement (the
+  tree stage's estimate gave the word register's fan-out -3.7 ps at FF);
+  the derivative's tree stage pads 2,718 ends against 1,298 in the base,
+  not yet broken down; SRAM leads under 30 ps where the estimate and routing
+  disagree; the U-plane port budgets count from the mean arrival of all
+  clk_half registers, which the offsets move (about 11 ps at SS in run 32).
 
 Open, and listed in the documents:
 
