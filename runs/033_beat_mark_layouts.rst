@@ -149,7 +149,11 @@ registers' in this run.
 5 Not run
 =========
 
-The own checks, the faster grade's whole sign-off and the path tables were
-not run on these layouts; the record runs make them. The derivative's
-whole sign-off was started beside the base's; see the README for whether
-it finished.
+The own checks, the faster grades' whole sign-offs and the path tables
+were not run on these layouts; the record runs make them. The derivative's
+whole sign-off (``make OUTLINE=square signoff-run SIGNOFF_CORES=4``) ran
+beside the base's and CI. It had passed lock, rebuilt, size, design,
+structure, placement, lvs, equiv, exceptions, constrained, sdc,
+electrical, parasitics, corners and slack, with gatesim, mutants, drc and
+the rest still running, when the session's stop ended it. It gave no
+verdict.

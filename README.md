@@ -203,7 +203,9 @@ K1 to K3):
   breakdown counts 1,953 hold buffers (release 1.3: 3,795), of which 684
   before the grid_capture registers (the core word register and the
   capture registers), so the crossing keeps far more than the target of
-  100, and 8 before the weight cache (target 60); run 33, section 4.
+  100, and 8 before the weight cache (target 60); run 33, section 4. The
+  derivative's whole sign-off was ended by the session's stop before its
+  verdict (run 33, section 5).
   Pictures: `runs/033_bpm_layout.png`, `runs/033_bpm_square_layout.png`
   and the divided clock trees beside them.
 - Open: the record runs (`make signoff RECORD=1`, `make signoff
