@@ -294,7 +294,9 @@ fb725c2 took 23.9 minutes (1,431 s), and on 2b139ae 23.5 minutes beside a
 3-thread session. On a clean clone of a29c12e (release 1.5's flow, whose
 setup file CI reads up to placement) it passed in 22.0 minutes (1,322 s),
 with a layout trial and two 4-core sign-off runs beside it for its second
-half, so that figure is not an alone time. That is within the 30-minute
+half, so that figure is not an alone time. On a clean clone of e4f2f58 (the mended
+RTL) it passed in 51.3 minutes with a 4-core whole sign-off beside it all
+the way, so that figure is not an alone time either. That is within the 30-minute
 budget and over the 20-minute aim:
 the base's list takes all of it, and the derivative's list (8.3 minutes
 alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
