@@ -85,10 +85,14 @@ grade-design: $(GRADE_DESIGN)
 SIGNOFF_SOURCE_CHECKS      ?= lock,design,bench,coverage,mutants
 SIGNOFF_1228_SOURCE_CHECKS ?= lock,design,bench
 
-.PHONY: signoff-source
-signoff-source: $(GRADE_DESIGN)
+.PHONY: signoff-source signoff-source-main signoff-source-1228
+signoff-source: signoff-source-main signoff-source-1228
+
+signoff-source-main:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_SOURCE_CHECKS) \
 	  --out $(SIGNOFF_OUT)/source$(OUTLINE_SUFFIX)
+
+signoff-source-1228: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_1228_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_1228_SOURCE_CHECKS) \
 	  --out $(SIGNOFF_OUT)/source$(OUTLINE_SUFFIX)_1228
 
@@ -185,13 +189,20 @@ check-base-layout-fault: check-base-layout
 .PHONY: all ci
 all: eco views check-floorplan
 
-# CI runs the base's list and the derivative's side by side (make -j 2 ci),
-# each one goal at a time, after the synthesis that both take.
-CI_BASE_GOALS := signoff-source mutant-phase bench-random bench-random-fault place equiv-placed early \
-                 check-floorplan check-floorplan-fault check-gates-placed check-gates-fault equiv-fault \
-                 check-grade-sdc check-grade-sdc-fault
+# CI runs three lists side by side (make -j 3 ci), each one goal at a time,
+# after the synthesis that all take: the sources of the base configuration
+# with the benches that read the RTL alone (ci-source, the longest), the
+# faster grade's bench with the base's placed database (ci-base), and the
+# derivative (ci-square).
+CI_SOURCE_GOALS := signoff-source-main mutant-phase bench-random bench-random-fault
+CI_BASE_GOALS   := signoff-source-1228 place equiv-placed early check-floorplan check-floorplan-fault \
+                   check-gates-placed check-gates-fault equiv-fault check-grade-sdc check-grade-sdc-fault
 
-ci: ci-base ci-square
+ci: ci-source ci-base ci-square
+
+.PHONY: ci-source
+ci-source: $(SYNTH_BUILD)/1_synth.v
+	$(MAKE) -j 1 --no-print-directory OUTLINE=base $(CI_SOURCE_GOALS)
 
 .PHONY: ci-base
 ci-base: $(SYNTH_BUILD)/1_synth.v

@@ -271,42 +271,46 @@ No item is pending, so there is no `signoff/pending`.
 
 ## Build and test
 
-The test command is `make -j 2 ci`, which `.ci/run` runs on a clean
-checkout with `--output-sync=recurse`. After synthesis it runs two lists side
-by side, each one goal at a time. For the base outline (`ci-base`): the
-sign-off command on the sources of both configurations (lock, design, bench,
-coverage and mutants for `bpm`; lock, design and bench, the workload at
-813.80 ps included, for `bpm_1228`), the mutant check of the word-load phase
-assertions, the bench from random start states with its fault test,
-floorplan, scan and placement, the equivalence of the placed netlist with
-the RTL, the early sign-off of both configurations on the placed design, the
-floorplan check, the check of the clock gates' test enables, the grade SDC
-check and the fault tests of these checks and of the equivalence check. For
-the derivative (`ci-square`), whose benches would repeat the base's: lock
-and design of `bpm_square` and `bpm_square_1228`, its own floorplan, scan
-and placement, its floorplan check, the early sign-off of both
-configurations on its placed design, and its pin table against the
-generator with a fault test. So the bench runs once per grade. `.ci/run`
-with its default threads (8 flow threads, 8 sign-off cores) on a clean
-clone of 42b5188 (release 1.4's declaration), with an empty HOME and
-nothing else running, passed in 21.8 minutes (1,308 s); CI at the stop of
-fb725c2 took 23.9 minutes (1,431 s), and on 2b139ae 23.5 minutes beside a
-3-thread session. On a clean clone of a29c12e (release 1.5's flow, whose
-setup file CI reads up to placement) it passed in 22.0 minutes (1,322 s),
-with a layout trial and two 4-core sign-off runs beside it for its second
-half, so that figure is not an alone time. On a clean clone of e4f2f58 (the mended
-RTL) it passed in 51.3 minutes with a 4-core whole sign-off beside it all
-the way, so that figure is not an alone time either. That is within the 30-minute
-budget and over the 20-minute aim:
-the base's list takes all of it, and the derivative's list (8.3 minutes
-alone at 4 threads) runs beside it. For release 1.3's outline CI covers the
-sources, the placed database, its equivalence and its early sign-off; for
-the derivative, its configurations on lock and design and its own placed
-database by the floorplan check and the early sign-off at both grades.
+The test command is `make -j 3 ci`, which `.ci/run` runs on a clean
+checkout with `--output-sync=recurse`, after it installs the Debian
+packages it uses (make, Python, patch, Tcl, git, awk) where they are
+missing; the EDA tools and the sign-off command are the machine's own, and
+a missing one stops the run. After synthesis it runs three lists side by
+side, each one goal at a time:
+
+- `ci-source`: the sign-off command on the sources of `bpm` (lock, design,
+  bench, coverage and mutants), the mutant check of the word-load phase
+  assertions, and the bench from random start states with its fault test.
+- `ci-base`: the sign-off command on the sources of `bpm_1228` (lock,
+  design and bench, the workload at 813.80 ps included); the base's
+  floorplan, scan and placement; the equivalence of the placed netlist with
+  the RTL; the early sign-off of both configurations on the placed design;
+  the floorplan check, the check of the clock gates' test enables, the
+  grade SDC check, and the fault tests of these checks and of the
+  equivalence check.
+- `ci-square`, for the derivative, whose benches would repeat the base's:
+  lock and design of `bpm_square` and `bpm_square_1228`, its own
+  floorplan, scan and placement, its floorplan check, the early sign-off of
+  both configurations on its placed design, and its pin table against the
+  generator with a fault test.
+
+So the bench runs once per grade. `.ci/run` with its default threads (8
+flow threads, 8 sign-off cores) and an empty HOME, on a clean clone of
+e31301f with this list and `.ci/run` in place, passed in 22.1 minutes
+(1,327 s) at a lower priority beside a whole sign-off; no time with nothing
+beside it was measured. That is within the 30-minute budget and over the
+20-minute aim. Before, with two lists and one process for all bench runs,
+whose C++ compile took 8 minutes at each grade and again for the mutants,
+CI took 21.8 minutes alone on release 1.4 (42b5188) and 54.2 minutes
+(3,251 s) at the stop of a81811a, after the mended RTL's runs were added.
+For release 1.3's outline CI covers the sources, the placed database, its
+equivalence and its early sign-off; for the derivative, its configurations
+on lock and design and its own placed database by the floorplan check and
+the early sign-off at both grades.
 
 | Command | Result |
 |---|---|
-| `make -j 2 ci` | the CI run above |
+| `make -j 3 ci` | the CI run above |
 | `OUTLINE=square` | any goal below for the square derivative: `flow/bpm_square/`, `build/bpm_square/`, `signoff/bpm_square*.toml`, `views/square/`, `doc/path_groups_square*.rst` |
 | `make place` | synthesis to placement, databases in `build/bpm/` |
 | `make eco` | the whole flow to the final layout and GDS |
