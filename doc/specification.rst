@@ -1165,7 +1165,9 @@ The capture side is one buffer below each capture bank gate's output,
 chosen gate by gate within both bounds; the skew bound runs from the
 earliest SRAM clock pin of clk_half to the gate's latest register. The word
 side moves leaves of the core word register onto nearby earlier nets of
-clk_core, at most two moved leaves a net.
+clk_core, at most six moved leaves a net in the base and two in the
+derivative, whose word leaves came out later once routed when many moved
+onto one net (run 32).
 
 The routed ECO stage takes the capture buffer out below each gate whose
 latest register lies more than 78 ps past the earliest clk_half SRAM pin at
