@@ -191,8 +191,8 @@ Five leads lie within the target of 30 to 50 ps at SS and five below it
 (15.9 to 29.0 ps), layer 1's grid banks the furthest. The tree stage aims
 at 34 ps at its estimate; routing moved the leads by the errors of the
 estimate that run 32 measured on short branches, and layer 1's banks took
-no branch of their own. Every macro input keeps at least 66.9 ps of hold
-at SS.
+no branch of their own. Every macro input keeps at least 63.2 ps of hold
+at SS (grid 3a).
 
 5 Own checks
 ============
