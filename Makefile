@@ -158,10 +158,10 @@ signoff: eco views
 # The derivative is signed off from a main that still builds the base's
 # layout byte for byte: make check-base-layout builds the base outline to its
 # final DEF and compares its sha256 with that of the base's layout of release
-# 1.5 at the default threads (run 033). The fault run compares a copy with
-# one coordinate changed.
+# 1.5 at the default threads (run 034's layout with the rst_n pin's shape of
+# release 1.0). The fault run compares a copy with one coordinate changed.
 BASE_DEF        := build/bpm/$(FINAL_STAGE).def
-BASE_DEF_SHA256 := fd0b6fcc63e4611ad2ead50d09349a653f0d0ee22c2504177b8f5b8c0bb8416f
+BASE_DEF_SHA256 := e7dbcd5aeee0076866f56927274ece1d699a19b093bbfb765ca6439c77bf7347
 BASE_LAYOUT_DIR       := build/checks/base_layout
 
 compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(BASE_DEF_SHA256)

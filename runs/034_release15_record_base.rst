@@ -260,3 +260,26 @@ the sign-off's by a few ps.
 of this layout (byte-equal DEF); ``runs/034_bpm_clock_core.png`` adds the
 clk_core tree, and ``doc/images/bpm_layout.png`` is the same layout at 480
 pixels (``make pictures``, drawn from a clone of this commit).
+
+7 The floorplan's mend
+======================
+
+After this run, the base's floorplan gives an M7 pin that it puts back
+release 1.0's shape, 0.069 um from the die's top edge down, in place of
+``place_pin``'s centred 0.070 um (``flow/bpm/floorplan.tcl``). A clean
+clone with the mend, at the default threads, built the base again: its
+placed DEF and routed DEF differ from this run's in that one pin line
+alone, and so does its final DEF (sha256 e7dbcd5a..., which ``make
+check-base-layout`` now holds)::
+
+    964652c964652
+    <         + LAYER M7 ( -16 -34 ) ( 16 35 )
+    ---
+    >         + LAYER M7 ( -16 -35 ) ( 16 35 )
+
+Its views differ from this run's in that LEF line and in ``rst_n``'s
+``max_transition`` in each Liberty view (319.27136 against 319.27130 at
+SS), and ``make check-lef`` with its fault run passes on them. The
+committed views are renewed from it. The sign-off figures of sections 1
+to 4 are this run's, whose layout differs by that pin shape; the release
+run is to judge the mended layout.

@@ -339,6 +339,29 @@ place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_down
 # that each port belongs to its edge. A pin that is already in place, and
 # clk_core, keep their shapes.
 set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084} M7 {0.032 0.069}}
+
+# An M7 pin of release 1.0 is 0.069 um tall from the die's top edge down, as
+# the pin placer drew it. place_pin centres that size on the location, which
+# the database rounds to 0.070 um, 1 nm lower at the bottom, so an M7 pin
+# put back gets release 1.0's shape, and the abstract stays release 1.0's.
+proc release_shape_m7 {pin} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $pin]
+  set bpins  [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "floorplan: $pin has [llength $bpins] pin shapes, not one"
+  }
+  set bpin   [lindex $bpins 0]
+  set box    [$bpin getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set top    [[$block getDieArea] yMax]
+  set status [$bpin getPlacementStatus]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M7] [expr {$middle - 16}] [expr {$top - 69}] \
+    [expr {$middle + 16}] $top
+  $bpin setPlacementStatus $status
+}
 set pin_table [open [file join [file dirname [info script]] pins.csv]]
 set pin_count 0
 foreach line [split [read $pin_table] \n] {
@@ -355,6 +378,9 @@ foreach line [split [read $pin_table] \n] {
   }
   place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer] \
     -force_to_die_boundary
+  if {$layer eq "M7"} {
+    release_shape_m7 $pin
+  }
 }
 close $pin_table
 if {$pin_count != [llength [ports_like *]]} {
