@@ -618,17 +618,18 @@ F5     The derivative's grid read under the multicycle holds +13.6 ps at
        ``make hold-classes`` does not list the word register among the 20
        worst FF ends, which are SRAM inputs and scan ends at +4.4 ps; the
        crossing skew from clk_core to clk_half is 24.7 ps at SS (run 28).
-K1     Open. On the trials of release 1.5 with this tree's scripts (run 32;
-       base T16, square T15; flow extraction, not a whole sign-off) the
-       clock check at SS gives clk_half's skew, SRAM pins in the sum, at
-       76.5 and 77.7 ps and the crossing skew at 53.5 and 68.5 ps; the
-       capture side took a buffer below 64 of 64 gates (base) and 49 of 64
-       (square) once the routed trim had taken out those past the budget,
-       and the word side moved 19 and 5 leaves. The crossing keeps 80 and
-       139 hold buffers, the derivative's over the target of 100; the hold
-       classes at FF give its unbuffered slack down to -1.0 and +3.4 ps.
-       Earlier trials with a bound only at the estimate reached 81.9 to
-       103.2 ps of skew (run 32, section 2).
+K1     Met in the skew budget, missed in the count. On the record runs of
+       release 1.5 (runs 34 and 35) the clock check at SS gives clk_half's
+       skew, SRAM pins in the sum, at 73.7 (base) and 78.0 ps (square)
+       and the crossing skew at 65.7 and 48.9 ps, within 80 ps; the
+       capture side took a buffer below all 64 gates in each outline (mean
+       16.0 and 13.6 ps at SS at the estimate) and the word side moved 16
+       and 4 leaves. The crossing keeps 684 and 1,412 hold buffers, over the
+       target of 100 (run 32's best was 80, trial T16, on the netlist
+       before the mend); at sign-off's FF timing 60 of the base's 1,024 ends
+       miss without their buffers (in the derivative 428, where the routed trim took the capture delay out below 40 of its 64 gates, `runs/035`, section 3), so the tree stage's
+       estimate pads far more than sign-off needs. The trials of run 32
+       reached 81.9 to 103.2 ps of skew with a bound only at the estimate.
 K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        change (run 31): the worst crossing pairs at FF, routed, miss by 9.1
        and 5.4 ps without their buffers, with a derate-free mean skew of
@@ -639,13 +640,11 @@ K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        of ends that met the margin (516 of them once the crossing was timed
        at one corner, run 32) was found on the first trial. Its fault run
        stops on ideal clocks.
-K3     Sign-off at 1228.8 MHz (``slack`` only, run 32): +55.7 ps on the
-       base's T16 and +80.6 ps on the derivative's T15, but +33.8 ps on the
-       base's T15; the layouts of the mended RTL gave +31.0 and +32.8 ps
-       with the flow's setup margin of 10 ps (run 33, section 1), under the
-       target. With a margin of 45 ps at every repair they give +84.8 ps
-       (base) and +63.8 ps (square), with hold +6.5 and +4.8 ps (run 33,
-       section 2). The classes that the offsets alter keep over 330 ps of
-       setup at the tree stage before and after them (run 32, section 3).
-       The path tables of release 1.5 wait for its record runs.
+K3     Met. The record runs give +82.3 ps (base) and +68.9 ps (square) at
+       1228.8 MHz (runs 34 and 35), with the flow's setup margin of 45 ps
+       at every repair; with 10 ps the layouts of the mended RTL gave +31.0
+       and +32.8 ps (run 33, section 1). The classes that the offsets alter
+       keep over 330 ps of setup at the tree stage before and after them
+       (runs 34 and 35, section 3), and the path tables of both outlines
+       and grades are the record runs'.
 =====  ==========================================================================

@@ -538,20 +538,22 @@ remain the block's sign-off constraints and are not handed off.
 ``make check-handoff-sdc`` times ``bpm.v`` with the SPEF of each corner,
 once with the sign-off SDC and once with the stand-alone file, each in a
 session of its own, and compares the slack at every endpoint and input.
-The results of release 1.2, on its changed layout (run 19, the same layout
-as runs 20 and 21), are given below in ps. Release 1.3 has no result yet.
+The results on release 1.5's base layout (run 34, the record run) are
+given below in ps.
 
-===========  ==================  ==================  ===========================
-Mode and     Worst setup,        Worst hold,         Endpoints and inputs
-corner       both files          both files          compared, largest change
-===========  ==================  ==================  ===========================
-func, SS     +97.2               +30.8               35,553, 0.0005 ps
-func, FF     +302.1              +9.6                35,553, 0.0005 ps
-shift, SS    +2037.4             +34.1               35,558, 0.0000 ps
-shift, FF    +2436.7             +10.7               35,558, 0.0002 ps
-===========  ==================  ==================  ===========================
+=============  ==================  ==================  ===========================
+Mode and       Worst setup,        Worst hold,         Endpoints and inputs
+corner         both files          both files          compared, largest change
+=============  ==================  ==================  ===========================
+func, SS       +168.6              +29.3               35,575, 0.0002 ps
+func, FF       +308.5              +10.1               35,575, 0.0002 ps
+func_1228, SS  +78.2               +29.3               35,575, 0.0002 ps
+func_1228, FF  +218.1              +10.1               35,575, 0.0002 ps
+shift, SS      +2520.3             +35.5               35,573, 0.0002 ps
+shift, FF      +2655.4             +10.7               35,573, 0.0002 ps
+=============  ==================  ==================  ===========================
 
-No object was left unmatched by either file. In shift mode 31,639
+No object was left unmatched by either file. In shift mode 31,661
 endpoints are unconstrained under both files, because scan enable holds
 every functional D input off. In functional mode one endpoint is
 unconstrained under both, the D pin of the first ``ul_rst_n`` synchronizer
@@ -598,8 +600,8 @@ power, IR          Figures come from the workload run of the testbench at the
 9 Measured figures
 ==================
 
-The figures below were measured on the release 1.3 layout, and each names the
-run that made it (records in ``runs/``): run 24 is the record run of release
+The figures below were measured on the release 1.3 layout; release 1.5's
+are in section 15.2. Each names the run that made it (records in ``runs/``): run 24 is the record run of release
 1.3 on a clean clone, which judged the one layout under both configurations.
 The clock, area and layout figures are the same at both grades; timing,
 power and IR drop are given for each. The computed rows follow from the
@@ -881,3 +883,124 @@ scan chains                              20 of 442 to 873    20 of 442 to 875   
 Release 1.3's slack, power and IR figures are given for 1105.92 / 1228.8
 MHz. Setup is 40.8 ps lower in the derivative, with the combiner in a band
 41 um narrower (``runs/028``, section 2).
+
+
+15 Changes in release 1.5
+=========================
+
+Release 1.5 is a new full set of masks for both outlines, the base of
+release 1.3 and the square derivative of release 1.4. The RTL and the clock
+tree change. The dies, pins, pin order, supply grids, LEF abstracts and
+every port budget are those of releases 1.3 and 1.4, and each outline is
+signed off at 1105.92 MHz and at 1228.8 MHz from one layout. The changes
+that the chip sees are listed below.
+
+======================================  ========================  ========================
+Item                                    Releases 1.3 and 1.4      Release 1.5
+======================================  ========================  ========================
+a U-plane beat of an earlier symbol     could be held as a later  dropped and counted
+(d = 8 to 15) taken behind a held       symbol once a sweep       wherever it waits
+beat                                    started, holding the      (interface
+                                        U-plane                   specification, 9.1)
+records taken before a strobe out of    kept until their          freed at that strobe but
+sequence                                symbols' sweeps ended,    for those of the strobed
+                                        holding the C-plane       symbol, the previous
+                                                                  strobe's and the sweep
+                                                                  in progress (7, 9.2)
+synthesized netlist                     51,266 cells              52,114 cells
+clock tree                              balanced; hold met by     offsets at the 1,024-bit
+                                        padding                   crossing, the weight
+                                                                  cache and the SRAM
+                                                                  clocks (section 15.1)
+Liberty views, both grades              release 1.3 (base) and    renewed from each
+                                        1.4 (square)              outline's new layout
+stand-alone SDCs                        release 1.3 and 1.4       renewed
+LEF abstract                            release 1.3 and 1.4       the same pins, layers
+                                                                  and places
+scan chains                             20 of 442 to 875          20 of 442 to 875, new
+                                                                  flip-flop order
+======================================  ========================  ========================
+
+Both behaviour changes concern input sequences that earlier releases did not
+serve (a stray beat of an old symbol behind a held one, and the records of
+the old count after a strobe out of sequence); a chip that never sends them
+sees no change at the ports. The Liberty views carry new port arcs from the
+new trees, so the chip's timing must be run again with them at the grade
+it uses. The flip-flops are placed anew in both outlines, so test patterns
+must be made again from each outline's release 1.5 netlist. The scan ports
+and the shift procedure are unchanged: the base has six clk_core chains of
+747 or 748 flip-flops, seven clk_quarter chains of 865 or 866, five
+clk_half chains of 873 or 874 and two ul_clk chains of 442 and 443; the
+derivative six clk_core chains of 748, seven clk_quarter chains of 864 or
+865, five clk_half chains of 875 and two ul_clk chains of 442 and 443 (the
+placement stage's logs of runs 34 and 35).
+
+15.1 Clock offsets
+------------------
+
+The block specification, section 18, gives the plan; each offset stays
+inside the block.
+
+- The 1,024-bit crossing from the half capture registers (clk_half) to
+  the core word register (clk_core): with a mean skew near zero, every
+  pair met hold by a few ps at most and the flow padded it. A buffer below
+  each capture bank gate delays the capture side as far as clk_half's
+  80 ps skew budget at SS allows, and leaves of the word register move onto
+  nearby earlier clk_core nets. At sign-off, the word register's clock
+  arrives 11.9 ps before the capture registers' on the mean at FF in the
+  base (run 34, section 3).
+- The weight cache's ``current_vector`` gates take the cell (ICGx1 to
+  ICGx3, LVT or SLVT) that brings their registers' clock nearest to 6 ps
+  ahead of their ``next_vector`` feeders at FF.
+- Each SRAM clock pin is brought ahead of its write registers, aimed at
+  34 ps at SS at the tree stage's estimate, by a move onto a nearby net or
+  a short branch of its own.
+
+=====================================  ====================  ====================
+Offset, at the tree stage's estimate   Base                  Square
+=====================================  ====================  ====================
+capture delay, mean over 64 gates      16.0 ps at SS,        13.6 ps at SS,
+                                       9.7 ps at FF          9.1 ps at FF
+clk_half skew bound at the estimate    70.0 ps               69.9 ps
+word leaves moved                      16 of 24, up to       4 of 16, up to
+                                       14.2 ps earlier at    13.1 ps earlier at
+                                       FF                    FF
+capture delay kept by the routed trim  64 of 64 gates        24 of 64 gates
+SRAM clock leads at SS, routed         15.9 to 39.9 ps       12.1 to 52.5 ps
+=====================================  ====================  ====================
+
+The port budgets count from the mean clock arrival at the registers behind
+each port, which the stand-alone SDCs resolve for each layout and corner
+(section 7). The capture offset moves that mean for the clk_half ports
+(about 11 ps at SS in the trials of run 32). The stand-alone SDCs and the
+Liberty views are written from each layout, so they carry the move and the
+chip's timing with them stands; the plan's aim of keeping the reference on
+the balanced registers, so that the budgets do not move, was not carried
+out.
+
+15.2 Measured figures
+---------------------
+
+From the record runs, run 34 (base) and run 35 (square), each of which
+judged its outline's one layout under both configurations on a clean clone.
+A pair a / b is at 1105.92 / 1228.8 MHz.
+
+=======================================  ==================  ==================
+Figure                                   Base                Square
+=======================================  ==================  ==================
+worst setup slack, both modes, SS        +172.7 / +82.3 ps   +159.3 / +68.9 ps
+worst hold slack, both modes, SS and FF  +3.7 ps             +5.7 ps
+insertion at SS, clk_core / ul_clk       328.9 / 270.4 ps    341.5 / 248.0 ps
+insertion at SS, clk_half / clk_quarter  358.2 / 327.2 ps    348.0 / 351.0 ps
+skew within clk_half, SS                 73.7 ps             78.0 ps
+skew at crossing registers, clk_core to  65.7 / 19.5 ps      48.9 / 25.5 ps
+clk_half / clk_quarter, SS
+power on the workload                    69.3 / 76.6 mW      69.0 / 76.2 mW
+static IR drop, worse rail               1.44 / 1.49 %       1.26 / 1.39 %
+placed instances without taps or fill    61,508              62,993
+scan chains                              20 of 442 to 874    20 of 442 to 875
+=======================================  ==================  ==================
+
+Skew within clk_half and at the crossing is higher than in releases 1.3
+and 1.4 (53.7 and 62.1 ps, 19.8 and 24.7 ps) because the capture offset
+spends that budget; both stay within 80 ps.

@@ -280,6 +280,11 @@ check-base-layout`` now holds)::
 Its views differ from this run's in that LEF line and in ``rst_n``'s
 ``max_transition`` in each Liberty view (319.27136 against 319.27130 at
 SS), and ``make check-lef`` with its fault run passes on them. The
-committed views are renewed from it. The sign-off figures of sections 1
-to 4 are this run's, whose layout differs by that pin shape; the release
-run is to judge the mended layout.
+committed views are renewed from it. ``signoff run signoff/bpm.toml --only
+slack,electrical,rebuilt`` on the mended layout (6 cores, its own
+``--out``) passed ``slack`` and ``electrical`` with setup +172.7 ps and
+hold +3.7 ps, as this run, and failed ``rebuilt`` on ``views/bpm.lef``,
+since that clone still held bb74f75's committed views; 8a2bcce commits the
+renewed ones. The sign-off figures of sections 1 to 4 are this run's,
+whose layout differs by that pin shape; the release run is to judge the
+mended layout as a whole.

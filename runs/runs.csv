@@ -35,5 +35,7 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 029,fb725c2 (clean clone),release run of release 1.4 (whole sign-offs of bpm_square and bpm_square_1228 with --release and own checks at both grades),42.6,0,4.4,0,0,62195,10564.7,SIGNOFF PASS for both under the release bars; layout byte-equal to run 28; every own check passed; base layout byte-equal to release 1.3; release 1.4
 030,working tree of fb725c2 with the report of 34a29c4 (run 28 and run 25 layouts),clock-sink report at SS of the derivative and of release 1.3 (make clock-sinks),,,,,,,,clk_half skew 62.1 vs 53.7 ps from the grid SRAM clock lead (registers alone 23.2 vs 21.3 ps); crossing 24.7 vs 19.8 ps from a shorter clk_core tree
 031,working tree of e5096ea with the report of this commit (run 25 and run 29 layouts),hold-cause report at FF and SS on the routed layouts and the tree stage of release 1.3 and the derivative (make hold-causes),,,,,,,,crossing unbuffered -9.1 / -5.4 ps at FF routed; the two-corner session loses 12.5 ps of common-path credit; weight cache skew +3.1 ps not 37
-032,working trees from 6930d2c on (T15: 73167d6 but for comments; T16: the commit that records it),trial layouts of release 1.5 in both outlines to the routed ECO stage; slack and electrical of T15 under all four configurations,33.8,0,6.3,0,,,,T15: hold buffers 1317 (base) and 2049 (square); word register 206 / 139; weight cache 4 / 57; clk_half skew 77.7 ps; base setup at 1228.8 MHz under the +40 ps target in T15 (T16: +55.7); whole sign-off of the derivative: 28 passed, rebuilt and record failed
+032,working trees from 6930d2c on (T15: 73167d6 but for comments; T16: the commit that records it),trial layouts of release 1.5 in both outlines to the routed ECO stage; slack and electrical of T15 under all four configurations,33.8,0,6.3,0,,,,"T15: hold buffers 1317 (base) and 2049 (square); word register 206 / 139; weight cache 4 / 57; clk_half skew 77.7 ps; base setup at 1228.8 MHz under the +40 ps target in T15 (T16: +55.7); whole sign-off of the derivative: 28 passed, rebuilt and record failed"
 033,d13f609 with the flow of bb74f75 (first layouts: 3f37c78's flow),layouts of the mended RTL in both outlines to the routed ECO; slack and electrical of all four configurations; clock checks,68.9,0,3.7,0,,,,setup margin 10 ps gave +31.0 / +32.8 ps at 1228.8 MHz; 45 ps gives +82.3 (base) / +68.9 (square); a five-buffer SRAM branch put clk_half skew at 112.6 ps until branches were kept within 120 ps (73.7 / 78.0 ps); hold buffers 1811 / 3473
+034,a81811a (own checks on fb1786d),record run of release 1.5's base: layout and views on a clean clone; whole sign-off of bpm and bpm_1228 with --record; own checks of both grades,82.3,0,3.7,0,0,61508,10637.4,SIGNOFF PASS for both; final DEF byte-equal to run 33's (fd0b6fcc); check-scan and check-shift-clocks lacked the SLVT ICGx2/x3 models (2e8ed55); check-lef failed on a 1 nm taller rst_n pin (mended in 8a2bcce: one DEF line differs); crossing 684 hold buffers; SRAM leads 15.9 to 39.9 ps at SS
+035,a81811a layout; sign-off on 6f09d6c; own checks on fb1786d,record run of release 1.5's square derivative: layouts on a clean clone; whole sign-off of bpm_square and bpm_square_1228 at 12 cores with --record; own checks of both grades and check-base-layout,68.9,0,5.7,0,0,62993,10723.6,SIGNOFF PASS for both; final DEF byte-equal to run 33's (e2ae9740); every own check passed; crossing 1412 hold buffers (routed trim took 40 of 64 capture delays out); SRAM leads 12.1 to 52.5 ps at SS

@@ -10,33 +10,46 @@ from release 1.3 at 1228.8 MHz as well, with ten SRAM
 macros. The specification is `doc/specification.rst`, and the ports and
 every outcome at them are in `doc/interface.rst`.
 
-| Release 1.3, 282.96 x 237.60 um | Square derivative, 241.92 x 239.76 um |
+| Release 1.5, base, 282.96 x 237.60 um | Release 1.5, square derivative, 241.92 x 239.76 um |
 |---|---|
-| ![Routed layout of release 1.3](doc/images/bpm_layout.png) | ![Routed layout of the square derivative](doc/images/bpm_square_layout.png) |
+| ![Routed layout of release 1.5's base outline](doc/images/bpm_layout.png) | ![Routed layout of release 1.5's square derivative](doc/images/bpm_square_layout.png) |
 
 ## Targets and results
 
-This tree holds release 1.4 (commit fb725c2): release 1.3's design, signed
-off at both grades in its 282.96 x 237.60 um outline, and its square
+The last declared release is 1.4 (commit fb725c2): release 1.3's design,
+signed off at both grades in its 282.96 x 237.60 um outline, and its square
 derivative, the same design in a 241.92 x 239.76 um tile for a chip that
-tiles the slices in a square array (specification, section 17), signed
-off at both grades too. The make variable `OUTLINE` selects the layout of
-every goal from the floorplan on: `OUTLINE=base` (the default) builds
-release 1.3's outline with `flow/bpm/` into `build/bpm/`, judged by
-`signoff/bpm.toml` and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the
-derivative with `flow/bpm_square/` into `build/bpm_square/`, judged by
-`signoff/bpm_square.toml` and `signoff/bpm_square_1228.toml`. Both take the
-same RTL, synthesized netlist, constraints and testbench, and the same pins
-on the same sides in the same order.
+tiles the slices in a square array (specification, section 17), signed off
+at both grades too. The make variable `OUTLINE` selects the layout of every
+goal from the floorplan on: `OUTLINE=base` (the default) builds the base
+outline with `flow/bpm/` into `build/bpm/`, judged by `signoff/bpm.toml`
+and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the derivative with
+`flow/bpm_square/` into `build/bpm_square/`, judged by
+`signoff/bpm_square.toml` and `signoff/bpm_square_1228.toml`. Both take
+the same RTL, synthesized netlist, constraints and testbench, and the same
+pins on the same sides in the same order.
 
-Release 1.4 is commit fb725c2. Its release run (run 29, `make signoff
-OUTLINE=square RELEASE=1` on a clean clone of fb725c2 with `build/` empty)
-gave SIGNOFF PASS for `bpm_square` and `bpm_square_1228` under the release
-bars, passed every own check at both grades, and rebuilt release 1.3's
-final DEF byte for byte in the same clone; its layout is byte-equal to the
-record run's (run 28, `make signoff OUTLINE=square RECORD=1` on a clean
-clone of 8c24f28). Later commits change no layout: they add a clock report
-(`make clock-sinks`, run 30) and documents.
+This main carries release 1.5, not yet declared: the RTL mend of d13f609
+(a U-plane beat that is earlier when the ingress takes it is dropped
+wherever it waits, and a strobe out of sequence frees the section slots of
+the old count; interface specification, sections 7 and 9.1) and the clock
+tree that meets hold by offsets (specification, section 18), laid out anew
+in both outlines. Its record runs judged both layouts at both grades on
+clean clones and renewed `runs/signoff.csv`: run 34 for the base
+(`make signoff RECORD=1` on a81811a) and run 35 for the derivative
+(`make OUTLINE=square signoff-run RECORD=1` and `signoff-1228-run` on
+6f09d6c), each with its own checks on fb1786d, which adds the models of
+the SLVT clock gates that the netlist simulations lacked. Every whole
+sign-off gave SIGNOFF PASS. The own checks of both outlines at both grades
+passed but
+`make check-lef` on the base, whose abstract had a 1 nm taller `rst_n` pin
+than release 1.2's; 8a2bcce mends the floorplan, whose base layout differs
+from run 34's in that pin's shape alone (one DEF line), renews the base's
+views, and check-lef passes on it (`runs/034`, section 7). The
+release runs (`make signoff RELEASE=1` and `make signoff OUTLINE=square
+RELEASE=1` on clean clones of the release commit) are still to be made.
+`make check-base-layout` compares the base's final DEF with release 1.5's
+(sha256 e7dbcd5a..., run 34's layout with the mended pin shape).
 
 How each release is rebuilt, each in a clone of its own with `build/`
 empty (`git clone`, `git checkout COMMIT`, then the command):
@@ -49,88 +62,94 @@ empty (`git clone`, `git checkout COMMIT`, then the command):
 | 1.1 | e04dbc7 | base | `make signoff RELEASE=1` | 15, 16 |
 | 1.0 | babde37 | base | `make signoff RELEASE=1` | 12, 13 |
 
-On this main, release 1.5 is under way and not declared. It carries the
-clock tree that meets hold by offsets (specification, section 18) and an
-RTL mend (d13f609): a U-plane beat that is earlier when the ingress takes
-it is dropped wherever it waits, and a strobe out of sequence frees the
-section slots of the old count (interface specification, sections 7 and
-9.1). The mended RTL is a new netlist, so `make signoff` and
-`make signoff OUTLINE=square` on this main build new layouts of both
-outlines (run 33), which no record or release run has judged yet. `make
-check-base-layout` compares the base's final DEF with run 33's (sha256
-fd0b6fcc...). Releases 1.3 and 1.4 are rebuilt from their commits as the
-table above says. The table below gives the figures of releases 1.3 and
-1.4; those of the new layouts are listed under Status.
+The table below gives release 1.5 from its record runs, run 34 (base) and
+run 35 (derivative), beside release 1.3 (its record run, run 24; its
+release run 25 gave the same) and the derivative of release 1.4 (its record
+run, run 28; its release run 29 gave the same). One layout serves both
+grades in each outline, so the layout and clock figures are the same at
+both grades of an outline; a pair of figures a / b is at 1105.92 / 1228.8
+MHz.
 
-Every figure of release 1.3 below comes from its record run, run 24 (its
-release run 25 gave the same), and every figure of the derivative from its
-record run, run 28 (its release run 29 gave the same). One layout serves
-both grades in each outline, so the layout and clock figures are the same
-in both columns of an outline.
-
-| Target | Limit | Release 1.3, 1105.92 MHz (run 24) | Release 1.3, 1228.8 MHz (run 24) | Square, 1105.92 MHz (run 28) | Square, 1228.8 MHz (run 28) | Measured by |
-|---|---|---|---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +173.8 ps | +83.4 ps | +133.0 ps | +42.6 ps | sign-off `slack` |
-| hold, both modes, SS and FF | >= 0 | +4.0 ps | +4.0 ps | +4.4 ps | +4.4 ps | sign-off `slack` |
-| clock skew in each domain (SS) | <= 80 ps | 53.7 ps (clk_half) | same layout | 62.1 ps (clk_half) | same layout | `check-clocks` |
-| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 20.6 ps | same layout | 24.7 ps | same layout | `check-clocks` |
-| insertion clk_core / ul_clk (SS) | <= 350 ps | 331.2 / 263.3 ps | same layout | 323.3 / 242.6 ps | same layout | `check-clocks` |
-| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 336.9 / 338.0 ps | same layout | 331.3 / 326.2 ps | same layout | `check-clocks` |
-| clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | same layout | 99.6% of 116.2 um | same layout | `check-clocks` |
-| SLVT share of instances | <= 35% | 5.7% | same layout | 6.7% | same layout | `check-slvt` |
-| static IR drop per rail | <= 3% | 1.36% | 1.51% | 1.19% | 1.33% | sign-off `ir` |
-| strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | 8 | bench `workload` |
-| symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | 6,551 | bench `workload` |
-| back-to-back workload symbols | >= 3 | 5 | 5 | 5 | 5 | bench `workload` |
-| DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
-| LVS, routing | clean | clean | clean | clean | clean | sign-off `lvs`, `routing` |
-| synthesized cells | <= 1.5 x 104,000 | 51,266 | 51,266 | 51,266 | 51,266 | sign-off `size` |
-| die area | <= 67,232 um2 (base), <= 58,200 um2 (square) | 67,231 um2 | 67,231 um2 | 58,003 um2 | 58,003 um2 | sign-off `goals` |
-| starting utilization of the held outline | 53% planned (base), >= 60% (square) | 51.8% | 51.8% | 60.2% | 60.2% | `check-floorplan` |
-| placed instances without taps or fill | | 61,423 | same layout | 62,195 | same layout | sign-off `placement` |
-| of which spare cells | | 1,196 | same layout | 1,196 | same layout | `check-spares` |
-| hold buffers | | 3,795 | same layout | 4,297 | same layout | `make breakdown` |
-| of which before the core word register | | 1,316 | same layout | 1,234 | same layout | `make breakdown` |
-| cell area | | 10,525 um2 | same layout | 10,565 um2 | same layout | sign-off `goals` |
-| routed wire length | | 867,856 um | same layout | 828,962 um | same layout | sign-off `routing` |
-| workload power (macros 49.7 mW) | | 68.4 mW | 75.7 mW | 68.7 mW | 75.9 mW | sign-off `power` |
-| leakage, all cells | | 1.447 mW | 1.447 mW | 1.460 mW | 1.460 mW | sign-off `power` |
-| scan chains | <= 1,000 flip-flops | 20 of 442 to 873 | same layout | 20 of 442 to 875 | same layout | `check-floorplan` |
+| Target | Limit | 1.5 base, 1105.92 MHz (run 34) | 1.5 base, 1228.8 MHz (run 34) | 1.5 square, 1105.92 MHz (run 35) | 1.5 square, 1228.8 MHz (run 35) | 1.3 base (run 24) | 1.4 square (run 28) | Measured by |
+|---|---|---|---|---|---|---|---|---|
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +172.7 ps | +82.3 ps | +159.3 ps | +68.9 ps | +173.8 / +83.4 ps | +133.0 / +42.6 ps | sign-off `slack` |
+| hold, both modes, SS and FF | >= 0 | +3.7 ps | +3.7 ps | +5.7 ps | +5.7 ps | +4.0 ps | +4.4 ps | sign-off `slack` |
+| worst setup at 1228.8 MHz (release 1.5 plan) | >= +40 ps |  | +82.3 ps |  | +68.9 ps |  |  | sign-off `slack` |
+| clock skew in each domain (SS) | <= 80 ps | 73.7 ps (clk_half) | same layout | 78.0 ps (clk_half) | same layout | 53.7 ps (clk_half) | 62.1 ps (clk_half) | `check-clocks` |
+| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 65.7 ps (clk_half) | same layout | 48.9 ps | same layout | 20.6 ps | 24.7 ps | `check-clocks` |
+| insertion clk_core / ul_clk (SS) | <= 350 ps | 328.9 / 270.4 ps | same layout | 341.5 / 248.0 ps | same layout | 331.2 / 263.3 ps | 323.3 / 242.6 ps | `check-clocks` |
+| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 358.2 / 327.2 ps | same layout | 348.0 / 351.0 ps | same layout | 336.9 / 338.0 ps | 331.3 / 326.2 ps | `check-clocks` |
+| clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | same layout | 99.6% of 116.1 um | same layout | 99.9% of 115.0 um | 99.6% of 116.2 um | `check-clocks` |
+| SLVT share of instances | <= 35% | 6.9% | same layout | 7.96% | same layout | 5.7% | 6.7% | `check-slvt` |
+| static IR drop per rail | <= 3% | 1.44% | 1.49% | 1.26% | 1.39% | 1.36 / 1.51% | 1.19 / 1.33% | sign-off `ir` |
+| strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench `workload` |
+| symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | 6,551 | 6,551 | 6,551 | bench `workload` |
+| back-to-back workload symbols | >= 3 | 5 | 5 | 5 | 5 | 5 | 5 | bench `workload` |
+| DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
+| LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `routing` |
+| synthesized cells | <= 1.5 x 104,000 | 52,114 | 52,114 | 52,114 | 52,114 | 51,266 | 51,266 | sign-off `size` |
+| die area | <= 67,232 um2 (base), <= 58,200 um2 (square) | 67,231 um2 | 67,231 um2 | 58,003 um2 | 58,003 um2 | 67,231 um2 | 58,003 um2 | sign-off `goals` |
+| starting utilization of the held outline | 53% planned (base), >= 60% (square) | 52.0% | 52.0% | 60.4% | 60.4% | 51.8% | 60.2% | `check-floorplan` |
+| placed instances without taps or fill |  | 61,508 | same layout | 62,993 | same layout | 61,423 | 62,195 | sign-off `placement` |
+| of which spare cells |  | 1,196 | same layout | 1,196 | same layout | 1,196 | 1,196 | `check-spares` |
+| hold buffers |  | 1,953 | same layout | 3,489 | same layout | 3,795 | 4,297 | `make breakdown` |
+| of which before the core word register (release 1.5 plan) | < 100 | 684 | same layout | 1,412 | same layout | 1,316 | 1,234 | `make breakdown` |
+| of which before the weight cache (release 1.5 plan) | <= 60 | 8 | same layout | 34 | same layout | 53 | 432 | `make breakdown` |
+| SRAM clock lead over its write registers, SS (release 1.5 plan) | 30 to 50 ps | 15.9 to 39.9 ps | same layout | 12.1 to 52.5 ps, five of ten within (grid 3b above, at 52.5 ps; the weight store and layer 1 below) | same layout | not measured | -17.2 to 41.8 ps | `make macro-clocks` |
+| cell area |  | 10,637 um2 | same layout | 10,724 um2 | same layout | 10,525 um2 | 10,565 um2 | sign-off `goals` |
+| routed wire length |  | 866,951 um | same layout | 827,244 um | same layout | 867,856 um | 828,962 um | sign-off `routing` |
+| workload power (macros 49.7 / 55.1 mW) |  | 69.3 mW | 76.6 mW | 69.0 mW | 76.2 mW | 68.4 / 75.7 mW | 68.7 / 75.9 mW | sign-off `power` |
+| leakage, all cells |  | 1.461 mW | 1.461 mW | 1.468 mW | 1.468 mW | 1.447 mW | 1.460 mW | sign-off `power` |
+| scan chains | <= 1,000 flip-flops | 20 of 442 to 874 | same layout | 20 of 442 to 875 | same layout | 20 of 442 to 873 | 20 of 442 to 875 | `check-floorplan` |
 
 The base's outline was fixed at RTL freeze from the netlist of that time, at
 53 percent starting utilization, and is held so that the die, the pins and
 the chip's floorplan stay put. The derivative's outline derives from the
 same netlist at 60 percent (specification, section 17).
 
-Figures of the derivative that are worse than release 1.3's, and why
-(`runs/028`):
+Why the derivative of release 1.4 differs from release 1.3 is given in
+`runs/028`, section 2.
 
-- Setup is 40.8 ps less at both grades (+133.0 and +42.6 ps). The worst
-  ends stay in the combiner, which now lies in a band 41 um narrower, with
-  the band's rows 43.7 percent full against 40.8 percent.
-- Skew within clk_half is 62.1 against 53.7 ps, within 80 ps: it lies
-  between the grid SRAMs' clock pins, which the clock stage leads about
-  40 ps ahead of their write registers, and the latest registers. Layer 2's
-  SRAMs came nearer that lead (41.3 against 36.1 ps) and arrive at 269.2
-  against 283.3 ps; the registers alone spread 23.2 against 21.3 ps
-  (`runs/030`).
-- Crossing skew from clk_core to clk_half is 24.7 against 19.8 ps, within
-  80 ps: its worst pair is a gated clk_half capture register launching into
-  the core word register, and the clk_core tree is about 7.5 ps shorter in
-  the smaller die while the gated clk_half branches stay near 331 ps
-  (`runs/030`).
-- Hold buffers are 4,297 against 3,795: the pass-through port buffers sit
-  beside their stage registers in the strip (design review F1), so the
-  `ul_in_data` ports lost the delay of the old detour and take 1,086 (137);
-  the weight cache takes 432 (53), because its `current_vector` registers
-  sit behind an inferred clock gate whose branch the tree builder left 37 ps
-  later at FF than the ungated `next_vector` leaves that feed them
-  (`runs/028`, section 2). Those before the core word register fell from
-  1,316 to 1,234.
-- SLVT share 6.7 against 5.7 percent, from repair of the combiner's paths in
-  the narrower band.
-- Placed instances, cell area and leakage are 0.4 to 1.3 percent higher,
-  from those hold buffers and the combiner's repair.
+Release 1.5 against the targets of its plan (specification, section 18),
+each tried in several well-founded ways in runs 32 and 33; what is missed
+stands with its best figure and what limits it:
+
+- Met: every locked limit of the four configurations; setup at 1228.8 MHz
+  at least +40 ps (+82.3 ps base, +68.9 ps square); at most 60 hold
+  buffers before the weight cache (8 and 34, against 53 and 432); skew
+  within 80 ps in each domain and at the crossing registers.
+- Missed: fewer than 100 hold buffers before the core word register. The
+  base keeps 684 and the derivative 1,412 (releases 1.3 and 1.4: 1,316 and
+  1,234); the best figure was 80 in the base on the netlist before the
+  mend (run 32, trial T16, with this main's bound of six moved word
+  leaves a net). The capture offset is bounded by clk_half's skew, at
+  73.7 and 78.0 ps of 80 ps at SS, and the tree stage's hold repair pads every crossing end under 5 ps at its estimate, which
+  reads the crossing lower than sign-off does (base: -10.5 against -4.7 ps
+  at FF). At sign-off 60 of the base's 1,024 crossing ends miss without
+  their buffers (`runs/034`, section 3; in the derivative 428, where the routed trim took the capture delay out below 40 of its 64 gates, `runs/035`, section 3). Not tried:
+  leaving the crossing's hold to the routed repair alone, whose
+  extraction reads it nearer to sign-off.
+- Missed: every SRAM clock lead within 30 to 50 ps at SS. The base's leads
+  are 15.9 to 39.9 ps, five of ten within (layer 1's grid banks lowest, at
+  16.6 and 15.9 ps), and the derivative's 12.1 to 52.5 ps, five of ten within (grid 3b above, at 52.5 ps; the weight store and layer 1 below); every macro input
+  keeps over 62 ps of hold at SS. The tree stage aims at
+  34 ps at its estimate, and routing moves a lead by the estimate's error
+  (`runs/034`, section 4; `runs/035`).
+- Open: the U-plane port budgets count from the mean arrival of all
+  clk_half registers, which the capture offset moves; that reference was
+  not given before and after, nor kept on the balanced registers.
+- Failed in run 34 and mended: `make check-lef` on the base. The record
+  layout's abstract differed from release 1.2's in one line: the `rst_n`
+  pin's M7 shape started at y = 237.530 um instead of 237.531 um, with the
+  same centre and 1 nm taller. With the new netlist the pin placer put
+  `rst_n` elsewhere, and the floorplan put it back at the pin table's
+  centre with the table's size for M7 (0.069 um, which the database rounds
+  to 0.070 um about the centre), where before the placer's own shape had
+  stood; run 33 had not run the own checks. 8a2bcce gives such a pin
+  release 1.0's shape; the mended layout differs from run 34's in that
+  one DEF line, the committed views are renewed from it, and check-lef
+  passes. The record's figures are run 34's; the release run judges the
+  mended layout.
 
 The SRAM views are typical only, so paths through the macros, their power
 and the IR drop are estimates.
@@ -181,67 +200,59 @@ K1 to K3):
   padding only misses; a capture delay gate by gate within clk_half's
   skew, trimmed on the routed wires; word leaves onto earlier nearby nets;
   faster weight cache gates on the same nets; SRAM clock branches of their
-  own, from nets at most 120 ps before their target (run 32, run 33).
+  own, from nets at most 120 ps before their target (runs 32 and 33).
 - Done: the RTL mend of d13f609 with its tests in the holdoff, sequence and
   overrun runs of the testbench, each seen to fail on the RTL before it,
   and a bench fault that takes the model's slot rule out.
-  `signoff run signoff/bpm.toml --only lock,design,bench,coverage,mutants`
-  on bb74f75 passed (survivor 90 as before).
 - Done: setup repaired to 45 ps at every stage, since one layout serves
   both grades and 10 ps left 1228.8 MHz at +31.0 and +32.8 ps (run 33,
   design review K3).
-- Layouts of this main (run 33, bb74f75; sign-off `slack` and
-  `electrical` only, clock check at SS and FF): base fd0b6fcc... and square
-  e2ae9740... from `make eco` at the default threads (a rebuild on a
-  clean clone, byte for byte, is left to the record runs). Setup at 1228.8 MHz +82.3 ps (base) and +68.9 ps (square), hold
-  +3.7 and +5.7 ps; clk_half skew 73.7 and 78.0 ps, crossing skew 65.7
-  and 48.9 ps, within 80; the tree stage and the routed ECO padded 1,811
-  (base) and 3,473 (square) ends. The base's whole sign-off at 1105.92 MHz
-  (`make signoff-run` on bb74f75's layout and views) gave SIGNOFF PASS, 30
-  checks passed, `rebuilt` and `record` among them: setup +172.7 ps, hold
-  +3.7 ps, IR 1.44 %, power 69.27 mW, 61,508 placed instances. Its
-  breakdown counts 1,953 hold buffers (release 1.3: 3,795), of which 684
-  before the grid_capture registers (the core word register and the
-  capture registers), so the crossing keeps far more than the target of
-  100, and 8 before the weight cache (target 60); run 33, section 4. The
-  derivative's whole sign-off was ended by the session's stop before its
-  verdict (run 33, section 5).
-  Pictures: `runs/033_bpm_layout.png`, `runs/033_bpm_square_layout.png`
-  and the divided clock trees beside them.
-- Open: the record runs (`make signoff RECORD=1`, `make signoff
-  OUTLINE=square RECORD=1` on clean clones) and the release runs of both
-  outlines, with the renewed path tables, integration notes and the hold
-  buffers by class in the derivative; the crossing's padding, back above
-  the target of 100 in the base with the new netlist's placement (the
-  tree stage's estimate gave the word register's fan-out -3.7 ps at FF);
-  the derivative's tree stage pads 2,718 ends against 1,298 in the base,
-  not yet broken down; SRAM leads under 30 ps where the estimate and routing
-  disagree; the U-plane port budgets count from the mean arrival of all
-  clk_half registers, which the offsets move (about 11 ps at SS in run 32).
+- Done: the record runs of both outlines at both grades on clean clones
+  (runs 34 and 35): SIGNOFF PASS for `bpm`, `bpm_1228`, `bpm_square` and
+  `bpm_square_1228`, with `runs/signoff.csv`, the path tables and the
+  views renewed (the views were committed from the same layouts,
+  byte-equal DEFs, at bb74f75 and 0af1ce1, and the base's again from its
+  mended layout at 8a2bcce). The base's record run found
+  the netlist simulations of `check-scan` and `check-shift-clocks` without
+  models of the SLVT x2 and x3 clock gates that the weight cache now takes;
+  2e8ed55 adds them, and the own checks of both outlines passed with them
+  (but `check-lef` on the base, mended in 8a2bcce).
+- Done: CI as three lists side by side, and a testbench whose runs compile
+  in under a minute (e31301f, 6f09d6c).
+- Open: the release runs of both outlines, the base's on its mended
+  layout, which no whole sign-off has judged yet; the targets missed above
+  (the crossing's padding and the SRAM leads) and the U-plane port
+  reference.
+  Pictures of the layouts: `runs/033_bpm_layout.png`,
+  `runs/033_bpm_square_layout.png`, their divided clock trees beside them,
+  and `runs/034_bpm_clock_core.png`, `runs/035_bpm_square_clock_core.png`.
 
 Open, and listed in the documents:
 
-- The word register's clock at FF arrives about 30 ps after the half
-  capture register's early clock, because the two groups' clock paths part
-  at the core and half gates at the root; the tree stage's hold repair puts
-  1,316 buffers before it (`runs/024`, section 3). The skew was not changed.
-  Run 31 measured the mean skew at FF within 2.2 ps of zero on releases 1.3
-  and 1.4; release 1.5 addresses the padding.
-- The hold margin at FF is small (+4.0 ps). Hold is repaired to 10 ps on the
-  routed wires, and the sign-off's extraction lies about 6 ps below the
-  flow's at the SRAM write-data inputs (run 23).
+- The 1,024-bit crossing keeps 684 (base) and 1,412 (square) hold buffers
+  in release 1.5, over the plan's 100 (see above); in releases 1.3 and 1.4
+  the word register's clock at FF arrived about 30 ps after the half
+  capture register's early clock (`runs/024`, section 3), and run 31
+  measured the mean skew at FF within 2.2 ps of zero.
+- The hold margin at FF is small (+3.7 ps base, +5.7 ps square). Hold is
+  repaired to 10 ps on the routed wires, and the sign-off's extraction lies
+  about 6 ps below the flow's at the SRAM write-data inputs (run 23).
 - The clk_core spare flip-flops load the test mux output; a trial moving
   them behind the core gate saved 261 hold buffers but lost 23 ps of flow
   setup slack, and is not taken (`runs/022`, section 3).
-- ul_clk insertion (263.3 ps) stays above release 1.1's 238.3 ps because
+- ul_clk insertion (270.4 ps in release 1.5's base) stays above release
+  1.1's 238.3 ps because
   the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
   section 4); moving them would gate a change order's flip-flop.
-- The derivative's weight cache takes 432 hold buffers against 53 in
-  release 1.3; run 28 gave the cause as a gated branch 37 ps late at FF,
-  a derated path figure: without derate the skew is +3.1 ps and the buffers
-  come from the hold margins over longer separate clock paths (run 31). Its rises in clk_half and crossing
-  skew were traced (`make clock-sinks`, `runs/030`) but the tree was not
-  changed, since both stay within 80 ps.
+- In release 1.4 the derivative's weight cache took 432 hold buffers
+  against 53 in release 1.3; run 28 gave the cause as a gated branch 37 ps
+  late at FF, a derated path figure: without derate the skew is +3.1 ps and
+  the buffers came from the hold margins over longer separate clock paths
+  (run 31). Release 1.5's gate cells take it to 34.
+- Synthesis names `egress.strobe_symbol` to `cp_ready`, through the mend's
+  `strobe_jump`, as its latest path, 100 ps over 813.80 ps at its layout
+  estimate; the layouts meet it (sign-off +82.3 ps at 1228.8 MHz in the
+  base).
 - The derivative's east column carries each weight macro's pin groups at
   one pin per M4 track (design review F2); the router leaves no violation,
   and no blockage was added.
@@ -249,10 +260,11 @@ Open, and listed in the documents:
   changed (design review W3); the path tables give the margin by module.
 - 10,433 inverters after a flip-flop output were not recovered
   (`runs/014`, section 2.5).
-- The weight-store SRAM clocks lead their registers by less than the planned
-  40 ps: 34.4 and 23.5 ps in release 1.2 (run 20), not measured on release
-  1.3, and 13.1 and 23.8 ps in the derivative, whose grid bank 1b's clock
-  trails its registers by 17.2 ps (`make macro-clocks`, run 28).
+- SRAM clock leads below the plan's 30 ps at SS in release 1.5 (see
+  above); before it, the weight store's were 34.4 and 23.5 ps in release
+  1.2 (run 20), not measured on release 1.3, and 13.1 and 23.8 ps in the
+  derivative of release 1.4, whose grid bank 1b's clock trailed its
+  registers by 17.2 ps (`make macro-clocks`, run 28).
 - A spare flip-flop may only be taken in its own clock domain, because a
   flip-flop moved to another domain's clock would break shift hold in its
   chain (design review, row E2).
