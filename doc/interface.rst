@@ -259,8 +259,9 @@ source, the C-plane source and the IFFT share. It is not the O-RAN symbol ID.
 The block takes the number from ``eg_symbol`` at every strobe, and a strobe's
 symbol is normally the previous strobe's plus one. A strobe whose symbol is
 not the previous strobe's plus one, modulo 16, is out of sequence. It sets
-error bit 0, discards the section records stored before it for every symbol
-other than its own, the previous strobe's and that of the sweep in progress,
+error bit 0, discards the section records transferred before it, stored or
+waiting for a slot, for every symbol other than its own, the previous
+strobe's and that of the sweep in progress,
 and is otherwise taken like any other strobe. The records of the new count are therefore taken at once, and
 only the sweep of the strobed symbol is left without a defined result. The
 previous strobe
@@ -419,11 +420,11 @@ below, or that the order is free.
 | strobe out of sequence         | Taken as the other rows of this table give, and error bit  |
 | (section 7)                    | 0 is set. A strobe that is ignored sets nothing. If it     |
 |                                | also overruns or is dropped, that is one event and the bit |
-|                                | is set once. Section records stored before it are          |
-|                                | discarded, except those of its own symbol, of the previous |
-|                                | strobe's and of the sweep in progress. A                   |
-|                                | record whose last word is transferred at least 4           |
-|                                | clk_quarter cycles before the strobe is discarded, one     |
+|                                | is set once. Section records transferred before it, stored |
+|                                | or waiting for a slot, are discarded, except those of its  |
+|                                | own symbol, of the previous strobe's and of the sweep in   |
+|                                | progress. A record whose last word is transferred at least |
+|                                | 4 clk_quarter cycles before the strobe is discarded, one   |
 |                                | transferred with or after the strobe is kept, and in       |
 |                                | between the outcome is free.                               |
 +--------------------------------+------------------------------------------------------------+
@@ -455,10 +456,11 @@ below, or that the order is free.
 | symbol's strobe                |                                                            |
 +--------------------------------+------------------------------------------------------------+
 | records of a third symbol      | ``cp_ready`` stays low until a slot frees at the end of a  |
-| while both slots are taken     | sweep. Register writes and weight packets behind the       |
-|                                | record wait with it. A waiting record whose symbol becomes |
-|                                | the swept or an earlier one is dropped at once with error  |
-|                                | bit 1.                                                     |
+| while both slots are taken     | sweep, or until a strobe out of sequence frees a slot or   |
+|                                | discards the record. Register writes and weight packets    |
+|                                | behind the record wait with it. A waiting record whose     |
+|                                | symbol becomes the swept or an earlier one is dropped at   |
+|                                | once with error bit 1.                                     |
 +--------------------------------+------------------------------------------------------------+
 | 33rd record of one symbol      | Dropped, error bit 1.                                      |
 +--------------------------------+------------------------------------------------------------+

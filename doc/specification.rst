@@ -178,8 +178,11 @@ stalls the C-plane stream (cp_ready low). A slot is freed when its symbol's
 sweep ends, which is when the last subcarrier has been issued.
 
 A strobe out of sequence frees every slot except those of its own symbol, of
-the symbol strobed before it and of the sweep in progress. Slots filled in the old count would
-otherwise hold symbols that now lie 1 to 7 ahead of the swept one, stall the
+the symbol strobed before it and of the sweep in progress, and discards the
+records of the other symbols that still wait in the parser: the one in its
+output register and the word in its input register unless that word was
+taken from the port in the strobe's own cycle. Slots filled in the old count
+would otherwise hold symbols that now lie 1 to 7 ahead of the swept one, stall the
 records of the new count for several symbols and place later beats with stale
 records. The table keeps its own copy of the last strobed symbol on
 clk_quarter from the strobe input register, so it sees every strobe, the

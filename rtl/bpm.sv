@@ -402,6 +402,9 @@ module bpm
   logic [6:0]             record_beam;
   logic                   record_error;
   logic                   record_stored;
+  logic [SYMBOL_BITS-1:0] head_symbol;
+  logic                   discard_record;
+  logic                   discard_head;
   logic                   weight_valid;
   logic                   weight_ready;
   logic [SYMBOL_BITS-1:0] weight_symbol;
@@ -436,6 +439,9 @@ module bpm
     .record_start_prb (record_start_prb),
     .record_num_prb   (record_num_prb),
     .record_beam      (record_beam),
+    .head_symbol      (head_symbol),
+    .discard_record   (discard_record),
+    .discard_head     (discard_head),
     .weight_valid     (weight_valid),
     .weight_ready     (weight_ready),
     .weight_symbol    (weight_symbol),
@@ -462,6 +468,9 @@ module bpm
     .record_beam         (record_beam),
     .record_error        (record_error),
     .record_stored       (record_stored),
+    .head_symbol         (head_symbol),
+    .discard_record      (discard_record),
+    .discard_head        (discard_head),
     .strobe_toggle       (strobe_toggle),
     .strobe_symbol       (strobe_symbol),
     .sweep_active        (sweep_active),

@@ -25,6 +25,11 @@ module bpm_parser
   output logic [8:0]             record_num_prb,
   output logic [6:0]             record_beam,
 
+  // Records taken before a strobe out of sequence
+  output logic [SYMBOL_BITS-1:0] head_symbol,
+  input  logic                   discard_record,
+  input  logic                   discard_head,
+
   // Beam weights
   output logic                   weight_valid,
   input  logic                   weight_ready,
@@ -52,6 +57,7 @@ module bpm_parser
 
   logic        stall;
   logic        head_valid;
+  logic        head_new;
   logic        head_sop;
   logic        head_eop;
   logic [63:0] head_data;
@@ -63,9 +69,13 @@ module bpm_parser
   always_ff @(posedge clk_quarter) begin
     if (quarter_reset) begin
       head_valid <= 1'b0;
+      head_new   <= 1'b0;
     end
-    else if (!stall) begin
-      head_valid <= cp_valid;
+    else begin
+      head_new <= cp_valid && cp_ready;
+      if (!stall) begin
+        head_valid <= cp_valid;
+      end
     end
   end
 
@@ -77,9 +87,42 @@ module bpm_parser
     end
   end
 
-  assign head_type = head_data[63:60];
-  assign stall     = (record_valid && !record_ready) || (weight_valid && !weight_ready);
-  assign pop       = head_valid && !stall;
+  assign head_type   = head_data[63:60];
+  assign head_symbol = head_data[59:56];
+  assign stall       = (record_valid && !record_ready) || (weight_valid && !weight_ready);
+  assign pop         = head_valid && !stall;
+
+  // ==========================================================================
+  // Records taken before a strobe out of sequence
+  // ==========================================================================
+  // The section table judges, in the cycle in which it sees a strobe out of
+  // sequence, the record in the output register and the word in the input
+  // register by their symbols. A word taken from the port in the cycle before
+  // (that of the strobe) is newer than the strobe and is kept. A record or
+  // word that the strobe discards carries a mark, the record output register
+  // shows no record while its mark is set and empties in the next cycle, and
+  // a marked word becomes a marked record. Every record taken at least one
+  // cycle before the strobe so meets the rule of the stored ones, whether it
+  // was stored, waited for a slot or was still in this parser.
+
+  logic head_stale;
+  logic head_discarded;
+  logic record_held;
+  logic record_discarded;
+
+  assign head_stale = discard_head && head_valid && !head_new;
+
+  always_ff @(posedge clk_quarter) begin
+    if (quarter_reset) begin
+      head_discarded <= 1'b0;
+    end
+    else if (cp_valid && cp_ready) begin
+      head_discarded <= 1'b0;
+    end
+    else if (head_stale) begin
+      head_discarded <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Packet decode
@@ -228,15 +271,23 @@ module bpm_parser
 
   always_ff @(posedge clk_quarter) begin
     if (quarter_reset) begin
-      record_valid <= 1'b0;
+      record_held      <= 1'b0;
+      record_discarded <= 1'b0;
     end
     else if (load_record) begin
-      record_valid <= 1'b1;
+      record_held      <= 1'b1;
+      record_discarded <= head_discarded || head_stale;
     end
-    else if (record_ready) begin
-      record_valid <= 1'b0;
+    else if (record_ready || record_discarded) begin
+      record_held      <= 1'b0;
+      record_discarded <= 1'b0;
+    end
+    else if (discard_record && record_held) begin
+      record_discarded <= 1'b1;
     end
   end
+
+  assign record_valid = record_held && !record_discarded;
 
   always_ff @(posedge clk_quarter) begin
     if (load_record) begin

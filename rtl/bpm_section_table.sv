@@ -21,6 +21,11 @@ module bpm_section_table
   output logic                   record_error,
   output logic                   record_stored,
 
+  // Records in the parser at a strobe out of sequence
+  input  logic [SYMBOL_BITS-1:0] head_symbol,
+  output logic                   discard_record,
+  output logic                   discard_head,
+
   // Strobe input register
   input  logic                   strobe_toggle,
   input  logic [SYMBOL_BITS-1:0] strobe_symbol,
@@ -125,6 +130,18 @@ module bpm_section_table
   assign strobe_taken = strobe_toggle != strobe_seen;
   assign strobe_jump  = strobe_taken && strobe_known && strobe_symbol != strobe_last + 4'd1;
 
+  // The symbols whose records a strobe out of sequence keeps: its own, the
+  // previous strobe's and that of the sweep in progress
+  function automatic logic strobe_keeps(input logic [SYMBOL_BITS-1:0] symbol);
+    return symbol == strobe_symbol || symbol == strobe_last
+           || (active_sample && symbol == symbol_sample);
+  endfunction
+
+  // The record that waits in the parser's output register and the word in its
+  // input register are judged like the stored records
+  assign discard_record = strobe_jump && !strobe_keeps(record_symbol);
+  assign discard_head   = strobe_jump && !strobe_keeps(head_symbol);
+
   // ==========================================================================
   // Slots
   // ==========================================================================
@@ -162,7 +179,8 @@ module bpm_section_table
   // sweep that starts is freed then too, because records taken before the
   // first strobe after reset may name a symbol that is never swept. A strobe
   // out of sequence frees every slot but those of its own symbol, of the
-  // symbol strobed before it and of the sweep in progress.
+  // symbol strobed before it and of the sweep in progress, and the parser
+  // discards the records of the other symbols that it holds.
   logic [SLOTS-1:0] slot_stale;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_state
@@ -172,8 +190,7 @@ module bpm_section_table
     assign slot_swept[slot] = slot_used[slot] && active_sample && slot_symbol[slot] == symbol_sample;
     assign slot_distance[slot] = slot_symbol[slot] - symbol_sample;
     assign slot_behind[slot]   = sweep_start && slot_used[slot] && slot_distance[slot][SYMBOL_BITS-1];
-    assign slot_stale[slot]    = strobe_jump && slot_used[slot] && !slot_swept[slot]
-                                 && slot_symbol[slot] != strobe_symbol && slot_symbol[slot] != strobe_last;
+    assign slot_stale[slot]    = strobe_jump && slot_used[slot] && !strobe_keeps(slot_symbol[slot]);
     assign slot_clear[slot]    = quarter_reset || slot_behind[slot] || slot_stale[slot]
                                  || (sweep_end && slot_used[slot] && slot_symbol[slot] == swept_symbol);
   end
