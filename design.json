@@ -78,7 +78,8 @@
    "+test=passthrough",
    "+test=resets",
    "+test=reset_min",
-   "+test=sequence"
+   "+test=sequence",
+   "+test=jump_wait"
   ]
  },
  "spec": "doc/specification.rst",

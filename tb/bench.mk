@@ -10,7 +10,7 @@ BENCH_TOP     := bpm_tb
 BENCH_FILES   := model/bpm_model_pkg.sv tb/bpm_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_RUNS    ?= workload merge holdoff backpressure beams sections config overrun \
-                 passthrough resets reset_min sequence
+                 passthrough resets reset_min sequence jump_wait
 BENCH_PERIOD  ?= 0.90422
 BENCH_THREADS ?= 3
 VERILATOR     ?= verilator
@@ -79,7 +79,7 @@ bench: $(BENCH_EXE)
 # a wrong expectation, as it would meet a wrong design. The named run must
 # then fail.
 SELFTEST_DIR    := $(BENCH_DIR)/selftest
-SELFTEST_FAULTS := rounding passthrough drops phases hold upready cpready weights slots
+SELFTEST_FAULTS := rounding passthrough drops phases hold upready cpready weights slots waiting
 
 fault_rounding_file    := model/bpm_model_pkg.sv
 fault_rounding_sed     := s/<<< (shift - 1)/<<< shift/
@@ -108,6 +108,9 @@ fault_weights_run      := beams
 fault_slots_file       := tb/bpm_tb_model.svh
 fault_slots_sed        := s/discard_other_slots(symbol, previous_symbol);//
 fault_slots_run        := sequence
+fault_waiting_file     := tb/bpm_tb_model.svh
+fault_waiting_sed      := s/discard_waiting(symbol, previous);//
+fault_waiting_run      := jump_wait
 
 .PHONY: bench-selftest
 bench-selftest: $(SELFTEST_FAULTS:%=$(SELFTEST_DIR)/%.result)
