@@ -261,14 +261,13 @@ symbol is normally the previous strobe's plus one. A strobe whose symbol is
 not the previous strobe's plus one, modulo 16, is out of sequence. It sets
 error bit 0, discards the section records transferred before it, stored or
 waiting for a slot, for every symbol other than its own, the previous
-strobe's and that of the sweep in progress,
-and is otherwise taken like any other strobe. The records of the new count are therefore taken at once, and
-only the sweep of the strobed symbol is left without a defined result. The
-previous strobe
-is the last one sampled since the reset, whether it started a sweep, was
-remembered or was dropped. The first strobe after a reset is never out of
-sequence. Scan shift loads the previous strobe's symbol with chain data, so
-``rst_n`` must be asserted after a scan test and before the first strobe.
+strobe's and that of the sweep in progress, and is otherwise taken like any
+other strobe. The records of the new count are therefore taken at once. The
+previous strobe is the last one sampled since the reset, whether it started a
+sweep, was remembered or was dropped. The first strobe after a reset is never
+out of sequence. Scan shift loads the previous strobe's symbol with chain
+data, so ``rst_n`` must be asserted after a scan test and before the first
+strobe.
 
 A strobe for symbol S starts the sweep of S. The sweep ends when its last
 subcarrier has been issued. Its end frees the section slot of S and ends the
@@ -279,8 +278,11 @@ points its end is not defined at the ports.
 
 If a strobe is dropped, or a strobe's symbol is not the previous one plus
 one, the grid can hold beats written for a symbol that is never swept. The
-egress data of the next sweep is then not defined, while its word count and
-order are.
+egress data is then not defined for the sweep of a strobe out of sequence
+and, after a dropped strobe, for the sweep of the next strobe that starts a
+sweep or is remembered. A dropped strobe gets no sweep, also when it is out of
+sequence, and does not affect the remembered sweep. The word count and order
+of every sweep are defined.
 
 8 Arithmetic
 ============
@@ -407,12 +409,13 @@ below, or that the order is free.
 +--------------------------------+------------------------------------------------------------+
 | strobe during a sweep          | The strobe is remembered and error bit 0 is set. The sweep |
 | (overrun)                      | in progress finishes and clears its words, and the         |
-|                                | remembered sweep starts at once after it. With the         |
-|                                | remembered strobe in sequence and ``eg_ready`` high, its   |
-|                                | first word follows the last word of the sweep before by 2  |
-|                                | clk_quarter cycles, as within a sweep. Whether it takes    |
-|                                | OUTPUT_SHIFT at its strobe or at the start of its sweep is |
-|                                | free.                                                      |
+|                                | remembered sweep starts at once after it. With             |
+|                                | ``eg_ready`` high, its first word follows the last word of |
+|                                | the sweep before by 2 clk_quarter cycles, as within a      |
+|                                | sweep. A remembered strobe out of sequence that is sampled |
+|                                | less than 14 cycles before that last word makes the step   |
+|                                | longer, 4 cycles at most. Whether it takes OUTPUT_SHIFT at |
+|                                | its strobe or at the start of its sweep is free.           |
 +--------------------------------+------------------------------------------------------------+
 | strobe while another is        | Dropped, error bit 0.                                      |
 | remembered                     |                                                            |
@@ -485,10 +488,10 @@ late, of an earlier symbol, without a section record, beyond its section or
 outside a section. It saturates at 65,535. ``cp_error`` holds four sticky
 flags. Both outputs change only on clk_quarter edges, follow an event within
 16 clk_quarter cycles, and are cleared by a write of 1 to STATUS_CLEAR or by
-``rst_n``. For a dropped beat the event is its drop, which comes after the
-latest of its acceptance, the end of any hold on it or on the beats ahead of
-it and, for a beat that fills half 0 of a word, the acceptance of the next
-beat. The flags are listed below.
+``rst_n``. For a dropped beat the 16 cycles run from the latest of its
+acceptance, the end of any hold on it or on the beats ahead of it and, for a
+beat that fills half 0 of a word, the acceptance of the next beat. The flags
+are listed below.
 
 ===  ===============  ===========================================================
 Bit  Name             Set by

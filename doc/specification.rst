@@ -318,8 +318,8 @@ rules above and in section 5 now hold the fixes.
 3   After a reset, a record for a symbol before     Slots behind a starting sweep are
     the first strobe is never freed.                freed.
 4   A skipped symbol number (a dropped strobe)      Stated as an outcome in the interface
-    lets the next sweep send the skipped            specification: the data of that sweep
-    symbol's beats.                                 is undefined.
+    lets the sweep after the remembered one send    specification: the data of that sweep
+    the skipped symbol's beats.                     is undefined.
 ==  ==============================================  ======================================
 
 The models leave out the core side of the sweep, the capture crossing, the
