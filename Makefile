@@ -157,11 +157,11 @@ signoff: eco views
 # ============================================================================
 # The derivative is signed off from a main that still builds the base's
 # layout byte for byte: make check-base-layout builds the base outline to its
-# final DEF and compares its sha256 with that of the base's layout of release
-# 1.5 at the default threads (run 034's layout with the rst_n pin's shape of
-# release 1.0). The fault run compares a copy with one coordinate changed.
+# final DEF and compares its sha256 with that of the base's record layout at
+# the default threads (run 036). The fault run compares a copy with one
+# coordinate changed.
 BASE_DEF        := build/bpm/$(FINAL_STAGE).def
-BASE_DEF_SHA256 := e7dbcd5aeee0076866f56927274ece1d699a19b093bbfb765ca6439c77bf7347
+BASE_DEF_SHA256 := 3057644336ede3fad1ce2bd8da43931d0ba7310edf4dad89f9b03969648831d4
 BASE_LAYOUT_DIR       := build/checks/base_layout
 
 compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(BASE_DEF_SHA256)
@@ -170,8 +170,8 @@ compare_base_def = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(BASE_DEF_SH
 check-base-layout:
 	@$(MAKE) --no-print-directory OUTLINE=base eco
 	@$(call compare_base_def,$(BASE_DEF)) \
-	  || (echo "FAIL base layout: $(BASE_DEF) differs from the base's layout of release 1.5"; exit 1)
-	@echo "PASS base layout: $(BASE_DEF) equals the base's layout of release 1.5 (sha256 $(BASE_DEF_SHA256))"
+	  || (echo "FAIL base layout: $(BASE_DEF) differs from the base's record layout (run 036)"; exit 1)
+	@echo "PASS base layout: $(BASE_DEF) equals the base's record layout of run 036 (sha256 $(BASE_DEF_SHA256))"
 
 check-base-layout-fault: check-base-layout
 	@mkdir -p $(BASE_LAYOUT_DIR)
