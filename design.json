@@ -78,8 +78,7 @@
    "+test=passthrough",
    "+test=resets",
    "+test=reset_min",
-   "+test=sequence",
-   "+test=jump_wait"
+   "+test=sequence"
   ]
  },
  "spec": "doc/specification.rst",

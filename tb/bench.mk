@@ -10,7 +10,7 @@ BENCH_TOP     := bpm_tb
 BENCH_FILES   := model/bpm_model_pkg.sv tb/bpm_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_RUNS    ?= workload merge holdoff backpressure beams sections config overrun \
-                 passthrough resets reset_min sequence jump_wait
+                 passthrough resets reset_min sequence
 BENCH_PERIOD  ?= 0.90422
 BENCH_THREADS ?= 3
 VERILATOR     ?= verilator
