@@ -39,3 +39,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 033,d13f609 with the flow of bb74f75 (first layouts: 3f37c78's flow),layouts of the mended RTL in both outlines to the routed ECO; slack and electrical of all four configurations; clock checks,68.9,0,3.7,0,,,,setup margin 10 ps gave +31.0 / +32.8 ps at 1228.8 MHz; 45 ps gives +82.3 (base) / +68.9 (square); a five-buffer SRAM branch put clk_half skew at 112.6 ps until branches were kept within 120 ps (73.7 / 78.0 ps); hold buffers 1811 / 3473
 034,a81811a (own checks on fb1786d),record run of release 1.5's base: layout and views on a clean clone; whole sign-off of bpm and bpm_1228 with --record; own checks of both grades,82.3,0,3.7,0,0,61508,10637.4,SIGNOFF PASS for both; final DEF byte-equal to run 33's (fd0b6fcc); check-scan and check-shift-clocks lacked the SLVT ICGx2/x3 models (2e8ed55); check-lef failed on a 1 nm taller rst_n pin (mended in 8a2bcce: one DEF line differs); crossing 684 hold buffers; SRAM leads 15.9 to 39.9 ps at SS
 035,a81811a layout; sign-off on 6f09d6c; own checks on fb1786d,record run of release 1.5's square derivative: layouts on a clean clone; whole sign-off of bpm_square and bpm_square_1228 at 12 cores with --record; own checks of both grades and check-base-layout,68.9,0,5.7,0,0,62993,10723.6,SIGNOFF PASS for both; final DEF byte-equal to run 33's (e2ae9740); every own check passed; crossing 1412 hold buffers (routed trim took 40 of 64 capture delays out); SRAM leads 12.1 to 52.5 ps at SS
+036,06df21e layout; sign-off and own checks on 81b1568,"record run of the mended C-plane, base: layout and views on a clean clone; whole sign-off of bpm and bpm_1228 at 12 cores with --record; own checks of both grades",62.5,0,6.7,0,0,60851,10562.1,"SIGNOFF PASS for both (first try on 029136b failed design: 13 bench runs, at most 12); final DEF 30576443; hold buffers 1232, crossing 15, SRAM inputs 358; SRAM leads -12.6 to 46.1 ps at SS"
