@@ -40,3 +40,4 @@ run,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,
 034,a81811a (own checks on fb1786d),record run of release 1.5's base: layout and views on a clean clone; whole sign-off of bpm and bpm_1228 with --record; own checks of both grades,82.3,0,3.7,0,0,61508,10637.4,SIGNOFF PASS for both; final DEF byte-equal to run 33's (fd0b6fcc); check-scan and check-shift-clocks lacked the SLVT ICGx2/x3 models (2e8ed55); check-lef failed on a 1 nm taller rst_n pin (mended in 8a2bcce: one DEF line differs); crossing 684 hold buffers; SRAM leads 15.9 to 39.9 ps at SS
 035,a81811a layout; sign-off on 6f09d6c; own checks on fb1786d,record run of release 1.5's square derivative: layouts on a clean clone; whole sign-off of bpm_square and bpm_square_1228 at 12 cores with --record; own checks of both grades and check-base-layout,68.9,0,5.7,0,0,62993,10723.6,SIGNOFF PASS for both; final DEF byte-equal to run 33's (e2ae9740); every own check passed; crossing 1412 hold buffers (routed trim took 40 of 64 capture delays out); SRAM leads 12.1 to 52.5 ps at SS
 036,06df21e layout; sign-off and own checks on 81b1568,"record run of the mended C-plane, base: layout and views on a clean clone; whole sign-off of bpm and bpm_1228 at 12 cores with --record; own checks of both grades",62.5,0,6.7,0,0,60851,10562.1,"SIGNOFF PASS for both (first try on 029136b failed design: 13 bench runs, at most 12); final DEF 30576443; hold buffers 1232, crossing 15, SRAM inputs 358; SRAM leads -12.6 to 46.1 ps at SS"
+037,06df21e layout; sign-off and own checks on 81b1568,"record run of the mended C-plane, square derivative: layouts on a clean clone; own checks that read no sign-off beside run 36; whole sign-off of bpm_square and bpm_square_1228 at 12 cores with --record; then the clock, path and hold-class checks of both grades",62.0,0,6.7,0,0,62380,10680.9,"SIGNOFF PASS for both; final DEF 607ae7ad; base layout rebuilt byte for byte; hold buffers 2614, crossing 777 (routed trim took 39 of 64 capture delays out); SRAM leads -0.2 to 54.5 ps at SS; SLVT 10.76 %"

@@ -36,34 +36,34 @@ bpm_1228,wire_length_um,844888
 bpm_square,bench_strobe_latency_cycles,8
 bpm_square,bench_symbol_egress_cycles,6551
 bpm_square,bench_workload_symbols,5
-bpm_square,cell_area_um2,10723.6
+bpm_square,cell_area_um2,10680.9
 bpm_square,core_area_um2,55940.5
 bpm_square,die_area_um2,58002.7
 bpm_square,excepted_endpoints,2050
 bpm_square,exceptions,8
-bpm_square,hold_slack_ns,0.005741
+bpm_square,hold_slack_ns,0.006743
 bpm_square,max_delays_ns,1.80845
 bpm_square,multicycles,3
 bpm_square,period_ns,0.90422
-bpm_square,power_mw,68.9501
-bpm_square,setup_slack_ns,0.159305
-bpm_square,synth_cells,52114
-bpm_square,timed_endpoints,69746
-bpm_square,wire_length_um,827244
+bpm_square,power_mw,69.6391
+bpm_square,setup_slack_ns,0.1524
+bpm_square,synth_cells,52404
+bpm_square,timed_endpoints,69758
+bpm_square,wire_length_um,810458
 bpm_square_1228,bench_strobe_latency_cycles,8
 bpm_square_1228,bench_symbol_egress_cycles,6551
 bpm_square_1228,bench_workload_symbols,5
-bpm_square_1228,cell_area_um2,10723.6
+bpm_square_1228,cell_area_um2,10680.9
 bpm_square_1228,core_area_um2,55940.5
 bpm_square_1228,die_area_um2,58002.7
 bpm_square_1228,excepted_endpoints,2050
 bpm_square_1228,exceptions,8
-bpm_square_1228,hold_slack_ns,0.005741
+bpm_square_1228,hold_slack_ns,0.006743
 bpm_square_1228,max_delays_ns,1.80845
 bpm_square_1228,multicycles,3
 bpm_square_1228,period_ns,0.8138
-bpm_square_1228,power_mw,76.2221
-bpm_square_1228,setup_slack_ns,0.068885
-bpm_square_1228,synth_cells,52114
-bpm_square_1228,timed_endpoints,69746
-bpm_square_1228,wire_length_um,827244
+bpm_square_1228,power_mw,76.9689
+bpm_square_1228,setup_slack_ns,0.06198
+bpm_square_1228,synth_cells,52404
+bpm_square_1228,timed_endpoints,69758
+bpm_square_1228,wire_length_um,810458
