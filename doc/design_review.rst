@@ -449,7 +449,8 @@ the path tables of this tree. Rows Q and F come from the derivative's runs
 26 and 27 and its record run, run 28 (``runs/028``), which judged one
 layout under ``bpm_square`` and ``bpm_square_1228`` in a clean clone. Rows K
 come from run 31 (the measurement before any change) and the trial layouts
-of run 32; release 1.5 has no record run yet.
+of run 32, and the record runs of this main's layouts, runs 36 (base)
+and 37 (square).
 
 =====  ==========================================================================
 ID     Result
@@ -618,18 +619,21 @@ F5     The derivative's grid read under the multicycle holds +13.6 ps at
        ``make hold-classes`` does not list the word register among the 20
        worst FF ends, which are SRAM inputs and scan ends at +4.4 ps; the
        crossing skew from clk_core to clk_half is 24.7 ps at SS (run 28).
-K1     Met in the skew budget, missed in the count. On the record runs of
-       release 1.5 (runs 34 and 35) the clock check at SS gives clk_half's
-       skew, SRAM pins in the sum, at 73.7 (base) and 78.0 ps (square)
-       and the crossing skew at 65.7 and 48.9 ps, within 80 ps; the
-       capture side took a buffer below all 64 gates in each outline (mean
-       16.0 and 13.6 ps at SS at the estimate) and the word side moved 16
-       and 4 leaves. The crossing keeps 684 and 1,412 hold buffers, over the
-       target of 100 (run 32's best was 80, trial T16, on the netlist
-       before the mend); at sign-off's FF timing 60 of the base's 1,024 ends
-       miss without their buffers (in the derivative 428, where the routed trim took the capture delay out below 40 of its 64 gates, `runs/035`, section 3), so the tree stage's
-       estimate pads far more than sign-off needs. The trials of run 32
-       reached 81.9 to 103.2 ps of skew with a bound only at the estimate.
+K1     Met in the skew budget; the count is met in the base and missed in
+       the derivative. On the record runs (runs 36 and 37) the clock check
+       at SS gives clk_half's skew, SRAM pins in the sum, at 77.9 (base)
+       and 77.8 ps (square) and the crossing skew at 45.2 and 52.2 ps,
+       within 80 ps. The capture side took a buffer below all 64 gates in
+       each outline (mean 16.5 and 13.6 ps at SS at the estimate), of which
+       the routed trim kept 56 and 25, and the word side moved 3 and 8
+       leaves. The crossing keeps 15 and 777 hold buffers, against the
+       target of 100 (runs 34 and 35, on the RTL before 06df21e: 684 and
+       1,412). In the base no crossing end misses at sign-off's FF timing
+       without its buffers, with the word register's clock 13.9 ps ahead of
+       the capture registers' on the mean (``runs/036``, section 2); in the
+       derivative the trim took the capture delay out below 39 gates
+       (``runs/037``, section 2). The trials of run 32 reached 81.9 to
+       103.2 ps of skew with a bound only at the estimate.
 K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        change (run 31): the worst crossing pairs at FF, routed, miss by 9.1
        and 5.4 ps without their buffers, with a derate-free mean skew of
@@ -640,11 +644,12 @@ K2     ``make hold-causes`` on the layouts of runs 25 and 29 before any
        of ends that met the margin (516 of them once the crossing was timed
        at one corner, run 32) was found on the first trial. Its fault run
        stops on ideal clocks.
-K3     Met. The record runs give +82.3 ps (base) and +68.9 ps (square) at
-       1228.8 MHz (runs 34 and 35), with the flow's setup margin of 45 ps
-       at every repair; with 10 ps the layouts of the mended RTL gave +31.0
-       and +32.8 ps (run 33, section 1). The classes that the offsets alter
-       keep over 330 ps of setup at the tree stage before and after them
-       (runs 34 and 35, section 3), and the path tables of both outlines
-       and grades are the record runs'.
+K3     Met. The record runs give +62.5 ps (base) and +62.0 ps
+       (square) at 1228.8 MHz (runs 36 and 37), with the flow's setup
+       margin of 45 ps at every repair; with 10 ps the layouts of the
+       mended RTL of d13f609 gave +31.0 and +32.8 ps (run 33, section 1).
+       The classes that the offsets alter keep over 320 ps of setup at the
+       tree stage before and after them (the tree stage's logs of runs 36
+       and 37), and the path tables of both outlines and grades are the
+       record runs'.
 =====  ==========================================================================

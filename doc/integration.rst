@@ -538,22 +538,21 @@ remain the block's sign-off constraints and are not handed off.
 ``make check-handoff-sdc`` times ``bpm.v`` with the SPEF of each corner,
 once with the sign-off SDC and once with the stand-alone file, each in a
 session of its own, and compares the slack at every endpoint and input.
-The results on release 1.5's base layout (run 34, the record run) are
-given below in ps.
+The results on the base's record layout (run 36) are given below in ps.
 
 =============  ==================  ==================  ===========================
 Mode and       Worst setup,        Worst hold,         Endpoints and inputs
 corner         both files          both files          compared, largest change
 =============  ==================  ==================  ===========================
-func, SS       +168.6              +29.3               35,575, 0.0002 ps
-func, FF       +308.5              +10.1               35,575, 0.0002 ps
-func_1228, SS  +78.2               +29.3               35,575, 0.0002 ps
-func_1228, FF  +218.1              +10.1               35,575, 0.0002 ps
-shift, SS      +2520.3             +35.5               35,573, 0.0002 ps
-shift, FF      +2655.4             +10.7               35,573, 0.0002 ps
+func, SS       +146.1              +28.5               35,576, 0.0005 ps
+func, FF       +321.6              +10.1               35,576, 0.0004 ps
+func_1228, SS  +55.6               +28.5               35,576, 0.0005 ps
+func_1228, FF  +231.1              +10.1               35,576, 0.0002 ps
+shift, SS      +2531.1             +34.1               35,574, 0.0002 ps
+shift, FF      +2663.0             +10.4               35,574, 0.0002 ps
 =============  ==================  ==================  ===========================
 
-No object was left unmatched by either file. In shift mode 31,661
+No object was left unmatched by either file. In shift mode 31,659
 endpoints are unconstrained under both files, because scan enable holds
 every functional D input off. In functional mode one endpoint is
 unconstrained under both, the D pin of the first ``ul_rst_n`` synchronizer
@@ -902,12 +901,13 @@ a U-plane beat of an earlier symbol     could be held as a later  dropped and co
 (d = 8 to 15) taken behind a held       symbol once a sweep       wherever it waits
 beat                                    started, holding the      (interface
                                         U-plane                   specification, 9.1)
-records taken before a strobe out of    kept until their          freed at that strobe but
-sequence                                symbols' sweeps ended,    for those of the strobed
-                                        holding the C-plane       symbol, the previous
+records taken before a strobe out of    kept until their          discarded at that strobe,
+sequence, stored or waiting for a       symbols' sweeps ended,    stored or waiting, but
+slot                                    holding the C-plane       for those of the strobed
+                                                                  symbol, the previous
                                                                   strobe's and the sweep
                                                                   in progress (7, 9.2)
-synthesized netlist                     51,266 cells              52,114 cells
+synthesized netlist                     51,266 cells              52,404 cells
 clock tree                              balanced; hold met by     offsets at the 1,024-bit
                                         padding                   crossing, the weight
                                                                   cache and the SRAM
@@ -929,11 +929,11 @@ new trees, so the chip's timing must be run again with them at the grade
 it uses. The flip-flops are placed anew in both outlines, so test patterns
 must be made again from each outline's release 1.5 netlist. The scan ports
 and the shift procedure are unchanged: the base has six clk_core chains of
-747 or 748 flip-flops, seven clk_quarter chains of 865 or 866, five
-clk_half chains of 873 or 874 and two ul_clk chains of 442 and 443; the
-derivative six clk_core chains of 748, seven clk_quarter chains of 864 or
-865, five clk_half chains of 875 and two ul_clk chains of 442 and 443 (the
-placement stage's logs of runs 34 and 35).
+748 or 749 flip-flops, seven clk_quarter chains of 864 or 865, five
+clk_half chains of 874 or 875 and two ul_clk chains of 442 and 443; the
+derivative six clk_core chains of 749 or 750, seven clk_quarter chains of
+863 or 864, five clk_half chains of 875 and two ul_clk chains of 442 and
+443 (the placement stage's logs of runs 36 and 37).
 
 15.1 Clock offsets
 ------------------
@@ -947,8 +947,8 @@ inside the block.
   each capture bank gate delays the capture side as far as clk_half's
   80 ps skew budget at SS allows, and leaves of the word register move onto
   nearby earlier clk_core nets. At sign-off, the word register's clock
-  arrives 11.9 ps before the capture registers' on the mean at FF in the
-  base (run 34, section 3).
+  arrives 13.9 ps before the capture registers' on the mean at FF in the
+  base (run 36, section 2).
 - The weight cache's ``current_vector`` gates take the cell (ICGx1 to
   ICGx3, LVT or SLVT) that brings their registers' clock nearest to 6 ps
   ahead of their ``next_vector`` feeders at FF.
@@ -959,14 +959,14 @@ inside the block.
 =====================================  ====================  ====================
 Offset, at the tree stage's estimate   Base                  Square
 =====================================  ====================  ====================
-capture delay, mean over 64 gates      16.0 ps at SS,        13.6 ps at SS,
-                                       9.7 ps at FF          9.1 ps at FF
-clk_half skew bound at the estimate    70.0 ps               69.9 ps
-word leaves moved                      16 of 24, up to       4 of 16, up to
-                                       14.2 ps earlier at    13.1 ps earlier at
-                                       FF                    FF
-capture delay kept by the routed trim  64 of 64 gates        24 of 64 gates
-SRAM clock leads at SS, routed         15.9 to 39.9 ps       12.1 to 52.5 ps
+capture delay, mean over 64 gates      16.5 ps at SS,        13.6 ps at SS,
+                                       9.8 ps at FF          9.1 ps at FF
+clk_half skew at the estimate          67.4 ps               69.1 ps
+word leaves moved                      3 of 31, up to 8.8    8 of 26, up to
+                                       ps earlier at FF      19.3 ps earlier at
+                                                             FF
+capture delay kept by the routed trim  56 of 64 gates        25 of 64 gates
+SRAM clock leads at SS, routed         -12.6 to 46.1 ps      -0.2 to 54.5 ps
 =====================================  ====================  ====================
 
 The port budgets count from the mean clock arrival at the registers behind
@@ -981,24 +981,24 @@ out.
 15.2 Measured figures
 ---------------------
 
-From the record runs, run 34 (base) and run 35 (square), each of which
+From the record runs, run 36 (base) and run 37 (square), each of which
 judged its outline's one layout under both configurations on a clean clone.
 A pair a / b is at 1105.92 / 1228.8 MHz.
 
 =======================================  ==================  ==================
 Figure                                   Base                Square
 =======================================  ==================  ==================
-worst setup slack, both modes, SS        +172.7 / +82.3 ps   +159.3 / +68.9 ps
-worst hold slack, both modes, SS and FF  +3.7 ps             +5.7 ps
-insertion at SS, clk_core / ul_clk       328.9 / 270.4 ps    341.5 / 248.0 ps
-insertion at SS, clk_half / clk_quarter  358.2 / 327.2 ps    348.0 / 351.0 ps
-skew within clk_half, SS                 73.7 ps             78.0 ps
-skew at crossing registers, clk_core to  65.7 / 19.5 ps      48.9 / 25.5 ps
+worst setup slack, both modes, SS        +152.9 / +62.5 ps   +152.4 / +62.0 ps
+worst hold slack, both modes, SS and FF  +6.7 ps             +6.7 ps
+insertion at SS, clk_core / ul_clk       321.9 / 266.3 ps    335.6 / 248.3 ps
+insertion at SS, clk_half / clk_quarter  341.0 / 329.0 ps    342.8 / 339.1 ps
+skew within clk_half, SS                 77.9 ps             77.8 ps
+skew at crossing registers, clk_core to  45.2 / 23.8 ps      52.2 / 21.9 ps
 clk_half / clk_quarter, SS
-power on the workload                    69.3 / 76.6 mW      69.0 / 76.2 mW
-static IR drop, worse rail               1.44 / 1.49 %       1.26 / 1.39 %
-placed instances without taps or fill    61,508              62,993
-scan chains                              20 of 442 to 874    20 of 442 to 875
+power on the workload                    69.3 / 76.6 mW      69.6 / 77.0 mW
+static IR drop, worse rail               1.37 / 1.53 %       1.27 / 1.42 %
+placed instances without taps or fill    60,851              62,380
+scan chains                              20 of 442 to 875    20 of 442 to 875
 =======================================  ==================  ==================
 
 Skew within clk_half and at the crossing is higher than in releases 1.3

@@ -867,6 +867,10 @@ STATUS_CLEAR from 5 cycles before   either order within 4 clk_quarter cycles,
 to 5 cycles after the strobe        other flags clear
 first strobe after each reset,      clear
 also at the first cycle after it
+a record of a third symbol that     set; the record is discarded, the records
+waits for a slot at a strobe out    of the next two symbols pass within 64
+of sequence (``jump_wait``, at the  cycles, and five sweeps are compared in
+end of the run from a reset)        full
 ==================================  ==========================================
 
 Release 1.2 made the same function as a metal-only change order on its base,

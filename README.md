@@ -10,9 +10,9 @@ from release 1.3 at 1228.8 MHz as well, with ten SRAM
 macros. The specification is `doc/specification.rst`, and the ports and
 every outcome at them are in `doc/interface.rst`.
 
-| Release 1.5, base, 282.96 x 237.60 um | Release 1.5, square derivative, 241.92 x 239.76 um |
+| Base, 282.96 x 237.60 um (run 36) | Square derivative, 241.92 x 239.76 um (run 37) |
 |---|---|
-| ![Routed layout of release 1.5's base outline](doc/images/bpm_layout.png) | ![Routed layout of release 1.5's square derivative](doc/images/bpm_square_layout.png) |
+| ![Routed layout of the base outline, run 36](doc/images/bpm_layout.png) | ![Routed layout of the square derivative, run 37](doc/images/bpm_square_layout.png) |
 
 ## Targets and results
 
@@ -29,27 +29,23 @@ and `signoff/bpm_1228.toml`; `OUTLINE=square` builds the derivative with
 the same RTL, synthesized netlist, constraints and testbench, and the same
 pins on the same sides in the same order.
 
-This main carries release 1.5, not yet declared: the RTL mend of d13f609
+This main carries release 1.5, not yet declared: the RTL mends of d13f609
 (a U-plane beat that is earlier when the ingress takes it is dropped
 wherever it waits, and a strobe out of sequence frees the section slots of
-the old count; interface specification, sections 7 and 9.1) and the clock
-tree that meets hold by offsets (specification, section 18), laid out anew
-in both outlines. Its record runs judged both layouts at both grades on
-clean clones and renewed `runs/signoff.csv`: run 34 for the base
-(`make signoff RECORD=1` on a81811a) and run 35 for the derivative
-(`make OUTLINE=square signoff-run RECORD=1` and `signoff-1228-run` on
-6f09d6c), each with its own checks on fb1786d, which adds the models of
-the SLVT clock gates that the netlist simulations lacked. Every whole
-sign-off gave SIGNOFF PASS. The own checks of both outlines at both grades
-passed but
-`make check-lef` on the base, whose abstract had a 1 nm taller `rst_n` pin
-than release 1.2's; 8a2bcce mends the floorplan, whose base layout differs
-from run 34's in that pin's shape alone (one DEF line), renews the base's
-views, and check-lef passes on it (`runs/034`, section 7). The
-release runs (`make signoff RELEASE=1` and `make signoff OUTLINE=square
-RELEASE=1` on clean clones of the release commit) are still to be made.
-`make check-base-layout` compares the base's final DEF with release 1.5's
-(sha256 e7dbcd5a..., run 34's layout with the mended pin shape).
+the old count) and of 06df21e (such a strobe also discards the section
+records that wait in the parser for a slot, unless their symbol is one it
+keeps; interface specification, sections 7 and 9.2), with the testbench
+run `jump_wait`, which the sequence run ends with, and the clock tree that
+meets hold by offsets (specification, section 18), laid out anew in both
+outlines. Its record runs judged both layouts at both grades on clean
+clones and renewed `runs/signoff.csv`: run 36 for the base (`make signoff
+RECORD=1`) and run 37 for the derivative (`make OUTLINE=square
+signoff-run RECORD=1` and `signoff-1228-run`, with the own checks as two
+steps around them), both laid out at 06df21e and signed off at 81b1568.
+Every whole sign-off gave SIGNOFF PASS, and every own check passed.
+`make check-base-layout` compares the base's final DEF with run
+36's (sha256 30576443...). Runs 34 and 35 judged the layouts of the RTL
+before 06df21e; the release runs of release 1.5 are still to be made.
 
 How each release is rebuilt, each in a clone of its own with `build/`
 empty (`git clone`, `git checkout COMMIT`, then the command):
@@ -62,45 +58,45 @@ empty (`git clone`, `git checkout COMMIT`, then the command):
 | 1.1 | e04dbc7 | base | `make signoff RELEASE=1` | 15, 16 |
 | 1.0 | babde37 | base | `make signoff RELEASE=1` | 12, 13 |
 
-The table below gives release 1.5 from its record runs, run 34 (base) and
-run 35 (derivative), beside release 1.3 (its record run, run 24; its
+The table below gives this main from its record runs, run 36 (base) and
+run 37 (derivative), beside release 1.3 (its record run, run 24; its
 release run 25 gave the same) and the derivative of release 1.4 (its record
 run, run 28; its release run 29 gave the same). One layout serves both
 grades in each outline, so the layout and clock figures are the same at
 both grades of an outline; a pair of figures a / b is at 1105.92 / 1228.8
 MHz.
 
-| Target | Limit | 1.5 base, 1105.92 MHz (run 34) | 1.5 base, 1228.8 MHz (run 34) | 1.5 square, 1105.92 MHz (run 35) | 1.5 square, 1228.8 MHz (run 35) | 1.3 base (run 24) | 1.4 square (run 28) | Measured by |
+| Target | Limit | base, 1105.92 MHz (run 36) | base, 1228.8 MHz (run 36) | square, 1105.92 MHz (run 37) | square, 1228.8 MHz (run 37) | 1.3 base (run 24) | 1.4 square (run 28) | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +172.7 ps | +82.3 ps | +159.3 ps | +68.9 ps | +173.8 / +83.4 ps | +133.0 / +42.6 ps | sign-off `slack` |
-| hold, both modes, SS and FF | >= 0 | +3.7 ps | +3.7 ps | +5.7 ps | +5.7 ps | +4.0 ps | +4.4 ps | sign-off `slack` |
-| worst setup at 1228.8 MHz (release 1.5 plan) | >= +40 ps |  | +82.3 ps |  | +68.9 ps |  |  | sign-off `slack` |
-| clock skew in each domain (SS) | <= 80 ps | 73.7 ps (clk_half) | same layout | 78.0 ps (clk_half) | same layout | 53.7 ps (clk_half) | 62.1 ps (clk_half) | `check-clocks` |
-| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 65.7 ps (clk_half) | same layout | 48.9 ps | same layout | 20.6 ps | 24.7 ps | `check-clocks` |
-| insertion clk_core / ul_clk (SS) | <= 350 ps | 328.9 / 270.4 ps | same layout | 341.5 / 248.0 ps | same layout | 331.2 / 263.3 ps | 323.3 / 242.6 ps | `check-clocks` |
-| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 358.2 / 327.2 ps | same layout | 348.0 / 351.0 ps | same layout | 336.9 / 338.0 ps | 331.3 / 326.2 ps | `check-clocks` |
-| clk_core trunk on M7 | the vertical run | 99.9% of 115.0 um | same layout | 99.6% of 116.1 um | same layout | 99.9% of 115.0 um | 99.6% of 116.2 um | `check-clocks` |
-| SLVT share of instances | <= 35% | 6.9% | same layout | 7.96% | same layout | 5.7% | 6.7% | `check-slvt` |
-| static IR drop per rail | <= 3% | 1.44% | 1.49% | 1.26% | 1.39% | 1.36 / 1.51% | 1.19 / 1.33% | sign-off `ir` |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | >= 0 | +152.9 ps | +62.5 ps | +152.4 ps | +62.0 ps | +173.8 / +83.4 ps | +133.0 / +42.6 ps | sign-off `slack` |
+| hold, both modes, SS and FF | >= 0 | +6.7 ps | +6.7 ps | +6.7 ps | +6.7 ps | +4.0 ps | +4.4 ps | sign-off `slack` |
+| worst setup at 1228.8 MHz (release 1.5 plan) | >= +40 ps |  | +62.5 ps |  | +62.0 ps |  |  | sign-off `slack` |
+| clock skew in each domain (SS) | <= 80 ps | 77.9 ps (clk_half) | same layout | 77.8 ps (clk_half) | same layout | 53.7 ps (clk_half) | 62.1 ps (clk_half) | `check-clocks` |
+| skew clk_core to divided clocks at crossing registers (SS) | <= 80 ps | 45.2 ps (clk_half) | same layout | 52.2 ps (clk_half) | same layout | 20.6 ps | 24.7 ps | `check-clocks` |
+| insertion clk_core / ul_clk (SS) | <= 350 ps | 321.9 / 266.3 ps | same layout | 335.6 / 248.3 ps | same layout | 331.2 / 263.3 ps | 323.3 / 242.6 ps | `check-clocks` |
+| insertion clk_half / clk_quarter from the clk_core pin (SS) | <= 420 ps | 341.0 / 329.0 ps | same layout | 342.8 / 339.1 ps | same layout | 336.9 / 338.0 ps | 331.3 / 326.2 ps | `check-clocks` |
+| clk_core trunk on M7 | the vertical run | 99.8% of 115.0 um | same layout | 99.6% of 116.1 um | same layout | 99.9% of 115.0 um | 99.6% of 116.2 um | `check-clocks` |
+| SLVT share of instances | <= 35% | 6.36% | same layout | 10.76% | same layout | 5.7% | 6.7% | `check-slvt` |
+| static IR drop per rail | <= 3% | 1.37% | 1.53% | 1.27% | 1.42% | 1.36 / 1.51% | 1.19 / 1.33% | sign-off `ir` |
 | strobe to first egress word | <= 12 clk_quarter cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench `workload` |
 | symbol egress, first to last word | <= 6,552 clk_quarter cycles | 6,551 | 6,551 | 6,551 | 6,551 | 6,551 | 6,551 | bench `workload` |
 | back-to-back workload symbols | >= 3 | 5 | 5 | 5 | 5 | 5 | 5 | bench `workload` |
 | DRC (kit deck, rules beyond a stock block) | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
 | LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `routing` |
-| synthesized cells | <= 1.5 x 104,000 | 52,114 | 52,114 | 52,114 | 52,114 | 51,266 | 51,266 | sign-off `size` |
+| synthesized cells | <= 1.5 x 104,000 | 52,404 | 52,404 | 52,404 | 52,404 | 51,266 | 51,266 | sign-off `size` |
 | die area | <= 67,232 um2 (base), <= 58,200 um2 (square) | 67,231 um2 | 67,231 um2 | 58,003 um2 | 58,003 um2 | 67,231 um2 | 58,003 um2 | sign-off `goals` |
 | starting utilization of the held outline | 53% planned (base), >= 60% (square) | 52.0% | 52.0% | 60.4% | 60.4% | 51.8% | 60.2% | `check-floorplan` |
-| placed instances without taps or fill |  | 61,508 | same layout | 62,993 | same layout | 61,423 | 62,195 | sign-off `placement` |
+| placed instances without taps or fill |  | 60,851 | same layout | 62,380 | same layout | 61,423 | 62,195 | sign-off `placement` |
 | of which spare cells |  | 1,196 | same layout | 1,196 | same layout | 1,196 | 1,196 | `check-spares` |
-| hold buffers |  | 1,953 | same layout | 3,489 | same layout | 3,795 | 4,297 | `make breakdown` |
-| of which before the core word register (release 1.5 plan) | < 100 | 684 | same layout | 1,412 | same layout | 1,316 | 1,234 | `make breakdown` |
-| of which before the weight cache (release 1.5 plan) | <= 60 | 8 | same layout | 34 | same layout | 53 | 432 | `make breakdown` |
-| SRAM clock lead over its write registers, SS (release 1.5 plan) | 30 to 50 ps | 15.9 to 39.9 ps | same layout | 12.1 to 52.5 ps, five of ten within (grid 3b above, at 52.5 ps; the weight store and layer 1 below) | same layout | not measured | -17.2 to 41.8 ps | `make macro-clocks` |
-| cell area |  | 10,637 um2 | same layout | 10,724 um2 | same layout | 10,525 um2 | 10,565 um2 | sign-off `goals` |
-| routed wire length |  | 866,951 um | same layout | 827,244 um | same layout | 867,856 um | 828,962 um | sign-off `routing` |
-| workload power (macros 49.7 / 55.1 mW) |  | 69.3 mW | 76.6 mW | 69.0 mW | 76.2 mW | 68.4 / 75.7 mW | 68.7 / 75.9 mW | sign-off `power` |
-| leakage, all cells |  | 1.461 mW | 1.461 mW | 1.468 mW | 1.468 mW | 1.447 mW | 1.460 mW | sign-off `power` |
-| scan chains | <= 1,000 flip-flops | 20 of 442 to 874 | same layout | 20 of 442 to 875 | same layout | 20 of 442 to 873 | 20 of 442 to 875 | `check-floorplan` |
+| hold buffers |  | 1,232 | same layout | 2,614 | same layout | 3,795 | 4,297 | `make breakdown` |
+| of which before the core word register (release 1.5 plan) | < 100 | 15 | same layout | 777 | same layout | 1,316 | 1,234 | `make breakdown` |
+| of which before the weight cache (release 1.5 plan) | <= 60 | 1 | same layout | 3 | same layout | 53 | 432 | `make breakdown` |
+| SRAM clock lead over its write registers, SS (release 1.5 plan) | 30 to 50 ps | -12.6 to 46.1 ps, three of ten within (the other seven below, layers 0 and 1 and weight store 0 under 7 ps) | same layout | -0.2 to 54.5 ps, seven of ten within (grid 3b above, at 54.5 ps; layer 1 below) | same layout | not measured | -17.2 to 41.8 ps | `make macro-clocks` |
+| cell area |  | 10,562 um2 | same layout | 10,681 um2 | same layout | 10,525 um2 | 10,565 um2 | sign-off `goals` |
+| routed wire length |  | 844,888 um | same layout | 810,458 um | same layout | 867,856 um | 828,962 um | sign-off `routing` |
+| workload power (macros 49.7 / 55.1 mW) |  | 69.3 mW | 76.6 mW | 69.6 mW | 77.0 mW | 68.4 / 75.7 mW | 68.7 / 75.9 mW | sign-off `power` |
+| leakage, all cells |  | 1.456 mW | 1.456 mW | 1.479 mW | 1.479 mW | 1.447 mW | 1.460 mW | sign-off `power` |
+| scan chains | <= 1,000 flip-flops | 20 of 442 to 875 | same layout | 20 of 442 to 875 | same layout | 20 of 442 to 873 | 20 of 442 to 875 | `check-floorplan` |
 
 The base's outline was fixed at RTL freeze from the netlist of that time, at
 53 percent starting utilization, and is held so that the die, the pins and
@@ -111,45 +107,39 @@ Why the derivative of release 1.4 differs from release 1.3 is given in
 `runs/028`, section 2.
 
 Release 1.5 against the targets of its plan (specification, section 18),
-each tried in several well-founded ways in runs 32 and 33; what is missed
-stands with its best figure and what limits it:
+each tried in several well-founded ways in runs 32 and 33, on the record
+runs of this main; what is missed stands with its best figure and what
+limits it:
 
 - Met: every locked limit of the four configurations; setup at 1228.8 MHz
-  at least +40 ps (+82.3 ps base, +68.9 ps square); at most 60 hold
-  buffers before the weight cache (8 and 34, against 53 and 432); skew
-  within 80 ps in each domain and at the crossing registers.
-- Missed: fewer than 100 hold buffers before the core word register. The
-  base keeps 684 and the derivative 1,412 (releases 1.3 and 1.4: 1,316 and
-  1,234); the best figure was 80 in the base on the netlist before the
-  mend (run 32, trial T16, with this main's bound of six moved word
-  leaves a net). The capture offset is bounded by clk_half's skew, at
-  73.7 and 78.0 ps of 80 ps at SS, and the tree stage's hold repair pads every crossing end under 5 ps at its estimate, which
-  reads the crossing lower than sign-off does (base: -10.5 against -4.7 ps
-  at FF). At sign-off 60 of the base's 1,024 crossing ends miss without
-  their buffers (`runs/034`, section 3; in the derivative 428, where the routed trim took the capture delay out below 40 of its 64 gates, `runs/035`, section 3). Not tried:
-  leaving the crossing's hold to the routed repair alone, whose
-  extraction reads it nearer to sign-off.
+  at least +40 ps (+62.5 ps base, +62.0 ps square); at most 60 hold
+  buffers before the weight cache (1 and 3, against 53 and 432 in releases
+  1.3 and 1.4); skew within 80 ps in each domain and at the crossing
+  registers (clk_half 77.9 and 77.8 ps).
+- Met in the base, missed in the derivative: fewer than 100 hold buffers
+  before the core word register. The base keeps 15 (run 34's layout of
+  the RTL before 06df21e: 684); at sign-off's FF timing none of its 1,024
+  crossing ends misses without its buffers, and the word register's clock
+  arrives 13.9 ps before the capture registers' on the mean (`runs/036`,
+  section 2). The derivative keeps 777 (run 35: 1,412; release 1.4:
+  1,234): the routed trim took the capture delay out below 39 of its 64
+  gates to keep clk_half within 80 ps (`runs/037`, section 2). The capture
+  offset is bounded by clk_half's skew, 77.9 and 77.8 ps of 80 ps at SS.
+  Not tried: leaving the crossing's hold to the routed repair alone.
 - Missed: every SRAM clock lead within 30 to 50 ps at SS. The base's leads
-  are 15.9 to 39.9 ps, five of ten within (layer 1's grid banks lowest, at
-  16.6 and 15.9 ps), and the derivative's 12.1 to 52.5 ps, five of ten within (grid 3b above, at 52.5 ps; the weight store and layer 1 below); every macro input
-  keeps over 62 ps of hold at SS. The tree stage aims at
-  34 ps at its estimate, and routing moves a lead by the estimate's error
-  (`runs/034`, section 4; `runs/035`).
+  are -12.6 to 46.1 ps, three of ten within and seven below: for layers 0
+  and 1 and weight store 0 every branch trial of the tree stage left the
+  macro later than its own net, so they stay there and trail their write
+  registers by up to 12.6 ps, and the SRAM inputs take 358 hold buffers (run
+  34: 45; `runs/036`, section 3). The derivative's are -0.2 to 54.5 ps,
+  seven of ten within: layer 1's grid banks lie below (-0.2 and 7.4 ps),
+  where no branch trial helped either, and grid 3b above (54.5 ps), whose
+  branch routed earlier than the tree stage's estimate of 31.8 ps
+  (`runs/037`, section 3). Every macro input keeps at least 53.9 ps (base)
+  and 61.7 ps (square) of hold at SS.
 - Open: the U-plane port budgets count from the mean arrival of all
   clk_half registers, which the capture offset moves; that reference was
   not given before and after, nor kept on the balanced registers.
-- Failed in run 34 and mended: `make check-lef` on the base. The record
-  layout's abstract differed from release 1.2's in one line: the `rst_n`
-  pin's M7 shape started at y = 237.530 um instead of 237.531 um, with the
-  same centre and 1 nm taller. With the new netlist the pin placer put
-  `rst_n` elsewhere, and the floorplan put it back at the pin table's
-  centre with the table's size for M7 (0.069 um, which the database rounds
-  to 0.070 um about the centre), where before the placer's own shape had
-  stood; run 33 had not run the own checks. 8a2bcce gives such a pin
-  release 1.0's shape; the mended layout differs from run 34's in that
-  one DEF line, the committed views are renewed from it, and check-lef
-  passes. The record's figures are run 34's; the release run judges the
-  mended layout.
 
 The SRAM views are typical only, so paths through the macros, their power
 and the IR drop are estimates.
@@ -219,28 +209,35 @@ K1 to K3):
   (but `check-lef` on the base, mended in 8a2bcce).
 - Done: CI as three lists side by side, and a testbench whose runs compile
   in under a minute (e31301f, 6f09d6c).
-- Open: the release runs of both outlines, the base's on its mended
-  layout, which no whole sign-off has judged yet; the targets missed above
-  (the crossing's padding and the SRAM leads) and the U-plane port
-  reference.
-  Pictures of the layouts: `runs/033_bpm_layout.png`,
-  `runs/033_bpm_square_layout.png`, their divided clock trees beside them,
-  and `runs/034_bpm_clock_core.png`, `runs/035_bpm_square_clock_core.png`.
+- Done: the mend of 06df21e (a section record that waits in the parser at
+  a strobe out of sequence is discarded like the stored ones) with the
+  testbench run `jump_wait`, seen to fail on the RTL before it, and the
+  bench fault `waiting`; new layouts of both outlines and their record
+  runs at both grades (runs 36 and 37): SIGNOFF PASS for all four
+  configurations, with `runs/signoff.csv`, the path tables and the views
+  renewed (a04819b commits the views of these layouts).
+- Open: the release runs of both outlines on this main's layouts; the
+  targets missed above (the derivative's crossing padding and the SRAM
+  leads) and the U-plane port reference.
+  Pictures of the layouts and their clock trees: `runs/036_bpm_layout.png`,
+  `runs/036_bpm_clock_core.png`, `runs/036_bpm_clock_divided.png` and the
+  same three of `runs/037_bpm_square_*`.
 
 Open, and listed in the documents:
 
-- The 1,024-bit crossing keeps 684 (base) and 1,412 (square) hold buffers
-  in release 1.5, over the plan's 100 (see above); in releases 1.3 and 1.4
+- The 1,024-bit crossing keeps 15 (base) and 777 (square) hold buffers
+  on this main, the derivative's over the plan's 100 (see above); in
+  releases 1.3 and 1.4
   the word register's clock at FF arrived about 30 ps after the half
   capture register's early clock (`runs/024`, section 3), and run 31
   measured the mean skew at FF within 2.2 ps of zero.
-- The hold margin at FF is small (+3.7 ps base, +5.7 ps square). Hold is
+- The hold margin at FF is small (+6.7 ps in both outlines). Hold is
   repaired to 10 ps on the routed wires, and the sign-off's extraction lies
   about 6 ps below the flow's at the SRAM write-data inputs (run 23).
 - The clk_core spare flip-flops load the test mux output; a trial moving
   them behind the core gate saved 261 hold buffers but lost 23 ps of flow
   setup slack, and is not taken (`runs/022`, section 3).
-- ul_clk insertion (270.4 ps in release 1.5's base) stays above release
+- ul_clk insertion (266.3 ps in run 36's base) stays above release
   1.1's 238.3 ps because
   the strip's spare flip-flops hang ahead of the stage gates (`runs/022`,
   section 4); moving them would gate a change order's flip-flop.
@@ -248,11 +245,11 @@ Open, and listed in the documents:
   against 53 in release 1.3; run 28 gave the cause as a gated branch 37 ps
   late at FF, a derated path figure: without derate the skew is +3.1 ps and
   the buffers came from the hold margins over longer separate clock paths
-  (run 31). Release 1.5's gate cells take it to 34.
+  (run 31). Release 1.5's gate cells take it to 1 and 3 (runs 36 and 37).
 - Synthesis names `egress.strobe_symbol` to `cp_ready`, through the mend's
-  `strobe_jump`, as its latest path, 100 ps over 813.80 ps at its layout
-  estimate; the layouts meet it (sign-off +82.3 ps at 1228.8 MHz in the
-  base).
+  `strobe_jump`, as its latest path, 101 ps over 813.80 ps at its layout
+  estimate; the layouts meet it (sign-off +62.5 ps at 1228.8 MHz in the
+  base, where the worst path is in the combiner).
 - The derivative's east column carries each weight macro's pin groups at
   one pin per M4 track (design review F2); the router leaves no violation,
   and no blockage was added.
@@ -260,7 +257,7 @@ Open, and listed in the documents:
   changed (design review W3); the path tables give the margin by module.
 - 10,433 inverters after a flip-flop output were not recovered
   (`runs/014`, section 2.5).
-- SRAM clock leads below the plan's 30 ps at SS in release 1.5 (see
+- SRAM clock leads outside the plan's 30 to 50 ps at SS on this main (see
   above); before it, the weight store's were 34.4 and 23.5 ps in release
   1.2 (run 20), not measured on release 1.3, and 13.1 and 23.8 ps in the
   derivative of release 1.4, whose grid bank 1b's clock trailed its
@@ -329,7 +326,7 @@ the early sign-off at both grades.
 | `make pictures` | review pictures of the final layout in `build/bpm/pictures/` |
 | `make breakdown` | instances by stage and class, hold chains and power by group in `build/bpm/reports/breakdown.txt` (after a sign-off run) |
 | `make signoff` | the layout and its views, the whole sign-off of `bpm` and of `bpm_1228`, then `make checks`, `make grade-checks GRADE=_1228`, `make mutant-phase` and `make bench-random`; with `OUTLINE=square` the same for `bpm_square` and `bpm_square_1228`, and `make check-base-layout` as well; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, and `RELEASE_1228=0` leaves them off the faster grade |
-| `make check-base-layout` | the base outline's final DEF against release 1.3's sha256 |
+| `make check-base-layout` | the base outline's final DEF against run 36's sha256 |
 | `make clock-sinks` | a report, not a check: clk_half arrivals at SS by module, registers apart from macros, the clock paths of the earliest and latest pins and the worst clk_core/clk_half crossing pair (`CLOCK_SINKS`, `CLOCK_CROSSING`), in `build/bpm/checks/clock_sinks_slow.log`; `make clock-sinks-fault` shows it refusing ideal clocks |
 | `make bench` | the testbench in Verilator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
