@@ -305,9 +305,11 @@ side, each one goal at a time:
 
 So the bench runs once per grade. `.ci/run` with its default threads (8
 flow threads, 8 sign-off cores) and an empty HOME, on a clean clone of
-dc8faad with nothing else running, passed in 18.1 minutes (1,084 s),
-within the 30-minute budget and the 20-minute aim; a first run of these
-lists, at a lower priority beside a whole sign-off, took 22.1 minutes. Before, with two lists and one process for all bench runs,
+f64b283 with nothing else running, passed in 16.7 minutes (1,005 s),
+within the 30-minute budget and the 20-minute aim (dc8faad: 18.1
+minutes; a first run of these lists, at a lower priority beside a whole
+sign-off, 22.1 minutes). Before, with two lists and one process for all
+bench runs,
 whose C++ compile took 8 minutes at each grade and again for the mutants,
 CI took 21.8 minutes alone on release 1.4 (42b5188) and 54.2 minutes
 (3,251 s) at the stop of a81811a, after the mended RTL's runs were added.
