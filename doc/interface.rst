@@ -281,8 +281,11 @@ one, the grid can hold beats written for a symbol that is never swept. The
 egress data is then not defined for the sweep of a strobe out of sequence
 and, after a dropped strobe, for the sweep of the next strobe that starts a
 sweep or is remembered. A dropped strobe gets no sweep, also when it is out of
-sequence, and does not affect the remembered sweep. The word count and order
-of every sweep are defined.
+sequence. It does not affect the remembered sweep, unless it is out of
+sequence, the strobe before it was dropped too, and the remembered symbol is
+none of its own, the previous strobe's and that of the sweep in progress: it
+then discards the remembered sweep's records, and that sweep's data is not
+defined. The word count and order of every sweep are defined.
 
 8 Arithmetic
 ============

@@ -275,6 +275,17 @@ Open, and listed in the documents:
   (`runs/012`, section 9). Every draw passes the bars.
 - The hand-off Liberty views time the divided-clock ports against clk_core
   (integration notes, section 3.3).
+- The testbench's model keeps, at a strobe out of sequence, the records of
+  every sweep in its queue, the remembered one included, and compares the
+  remembered sweep in full. The RTL keeps only the sweep in progress's, and
+  the interface specification (section 7) leaves the remembered sweep's data
+  undefined when a dropped strobe out of sequence discards its records. No
+  run drives that input. A probe outside the repository (the bench of
+  d63e97c with one added run, symbol y = 2, both grades) strobed y, then
+  y+1 during its sweep, then two more: after y+2 and y+5, y+2 and y+9,
+  y+2 and y, or y+5 and y+2, none of the remembered sweep's 492 compared
+  words matched its records (the eight reported were zero); after y+1 and
+  y+5, or y+2 and y+1, all matched.
 
 No item is pending, so there is no `signoff/pending`.
 
