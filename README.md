@@ -316,9 +316,9 @@ side, each one goal at a time:
 
 So the bench runs once per grade. `.ci/run` with its default threads (8
 flow threads, 8 sign-off cores) and an empty HOME, on a clean clone of
-f64b283 with nothing else running, passed in 16.7 minutes (1,005 s),
-within the 30-minute budget and the 20-minute aim (dc8faad: 18.1
-minutes; a first run of these lists, at a lower priority beside a whole
+8d5f572 with nothing else running, passed in 14.3 minutes (858 s),
+within the 30-minute budget and the 20-minute aim (f64b283: 16.7
+minutes; dc8faad: 18.1 minutes; a first run of these lists, at a lower priority beside a whole
 sign-off, 22.1 minutes). Before, with two lists and one process for all
 bench runs,
 whose C++ compile took 8 minutes at each grade and again for the mutants,
